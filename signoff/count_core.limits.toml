@@ -102,3 +102,8 @@ min = 20
 [[goal]]
 figure = "bench_readout_cycles"
 max = 1536
+
+# Outline from the partitions at 50% and the stack (3142.72 x 1895.84 um), joined at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 5990000

@@ -30,3 +30,9 @@ name = "ring_clk"
 modes = ["func", "shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.4]
+
+# Outline that 50% utilisation gives (760.38 x 674.56 um), joined at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+min = 507800
+max = 518100
