@@ -331,6 +331,7 @@ xcheck_steps: $(foreach list,$(XCHECK_LISTS),$(call sources,$(list))) tb/xcheck_
 FORCE:
 
 -include flow/count_core/count_core.mk
+-include flow/power.mk
 
 # Flat timing of both levels, each mode at ss and ff, with the clock caps
 FLAT := $(BUILD)/flat

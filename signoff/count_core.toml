@@ -1,5 +1,5 @@
 # Counting core top-level sign-off
-include = "signoff/count_core.limits.toml"
+include = ["signoff/count_core.limits.toml", "signoff/count_core.sources.toml"]
 design = "designs/count_core.json"
 patience = 4
 

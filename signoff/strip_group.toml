@@ -1,5 +1,5 @@
 # Strip-group partition sign-off
-include = "signoff/strip_group.limits.toml"
+include = ["signoff/strip_group.limits.toml", "signoff/strip_group.sources.toml"]
 design = "designs/strip_group.json"
 patience = 3
 
