@@ -186,8 +186,9 @@ LAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
 gds-strip_group: $(SG)/final.gds
 layout-strip_group: $(SG)/final.gds report-strip_group views-strip_group
 
+# $(call stream_gds,DEF,GDS,MACRO_LEFS,MACRO_GDS,BLOCK_GDS)
 stream_gds = klayout -zz -r flow/common/stream_gds.py -rd design=$(1) -rd out=$(2) -rd tech=$(LAYOUT_TECH) \
-    -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF))" -rd gds="$(CELL_GDS)"
+    -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(3))" -rd gds="$(strip $(CELL_GDS) $(4))" -rd blocks="$(5)"
 
 $(SG)/gds.inputs: FORCE $(SG)/final.def
 	$(call stamp,$(SG)/final.def flow/common/stream_gds.py $(CELL_GDS) $(LAYOUT_TECH) $(TECH_LEF) $(CELL_LEF),$(call stream_gds,,))
@@ -202,21 +203,22 @@ PARTITION_VIEW_SOURCE := $(SG)/final.odb
 .PHONY: views-strip_group
 views-strip_group: $(PARTITION_LEF) $(PARTITION_LIB_SLOW) $(PARTITION_LIB_TYPICAL) $(PARTITION_LIB_FAST)
 
+# $(call write_view,CELL,DATABASE,SDC,LIBRARIES,RULES,MODEL,LOG)
+write_view = VIEW_CELL=$(1) VIEW_SOURCE=$(2) VIEW_SDC=$(3) VIEW_LIBS="$(4)" VIEW_RULES=$(5) VIEW_MODEL=$(6) \
+    $(call layout,flow/common/views.tcl,$(7))
+
 $(PARTITION_VIEWS)/views.inputs: FORCE $(PARTITION_VIEW_SOURCE)
-	$(call stamp,$(PARTITION_VIEW_SOURCE) flow/strip_group/views.tcl sdc/strip_group.sdc $(SG_SDC) $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST) \
+	$(call stamp,$(PARTITION_VIEW_SOURCE) flow/common/views.tcl sdc/strip_group.sdc $(SG_SDC) $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST) \
 	    $(RCX_MAX) $(RCX_NOMINAL) $(RCX_MIN))
 
 $(PARTITION_LEF) $(PARTITION_LIB_SLOW): $(PARTITION_VIEWS)/views.inputs
-	VIEW_SOURCE=$(PARTITION_VIEW_SOURCE) VIEW_LIB=$(LIB_SLOW) VIEW_RULES=$(RCX_MAX) VIEW_MODEL=$(PARTITION_LIB_SLOW) VIEW_LEF=$(PARTITION_LEF) \
-	    $(call layout,flow/strip_group/views.tcl,$(SG)/logs/views_slow.log)
+	VIEW_LEF=$(PARTITION_LEF) $(call write_view,strip_group,$(PARTITION_VIEW_SOURCE),$(SG_SDC),$(LIB_SLOW),$(RCX_MAX),$(PARTITION_LIB_SLOW),$(SG)/logs/views_slow.log)
 
 $(PARTITION_LIB_TYPICAL): $(PARTITION_VIEWS)/views.inputs
-	VIEW_SOURCE=$(PARTITION_VIEW_SOURCE) VIEW_LIB=$(LIB_TYPICAL) VIEW_RULES=$(RCX_NOMINAL) VIEW_MODEL=$@ \
-	    $(call layout,flow/strip_group/views.tcl,$(SG)/logs/views_typical.log)
+	$(call write_view,strip_group,$(PARTITION_VIEW_SOURCE),$(SG_SDC),$(LIB_TYPICAL),$(RCX_NOMINAL),$@,$(SG)/logs/views_typical.log)
 
 $(PARTITION_LIB_FAST): $(PARTITION_VIEWS)/views.inputs
-	VIEW_SOURCE=$(PARTITION_VIEW_SOURCE) VIEW_LIB=$(LIB_FAST) VIEW_RULES=$(RCX_MIN) VIEW_MODEL=$@ \
-	    $(call layout,flow/strip_group/views.tcl,$(SG)/logs/views_fast.log)
+	$(call write_view,strip_group,$(PARTITION_VIEW_SOURCE),$(SG_SDC),$(LIB_FAST),$(RCX_MIN),$@,$(SG)/logs/views_fast.log)
 
 # Sign-off's early checks, on the latest placed DEF or else the netlist
 .PHONY: early-strip_group early-count_core
@@ -332,6 +334,9 @@ FORCE:
 
 -include flow/count_core/count_core.mk
 -include flow/power.mk
+-include flow/count_core/eco_test.mk
+-include scripts/budgets.mk
+-include scripts/reports.mk
 
 # Flat timing of both levels, each mode at ss and ff, with the clock caps
 FLAT := $(BUILD)/flat
@@ -344,11 +349,11 @@ $(FLAT)/%.done: $(BUILD)/count_core/final.odb $(BUILD)/strip_group/final.odb scr
 	  $(call layout,scripts/flat_timing.tcl,$(FLAT)/$*.log)
 	@touch $@
 
-# Hand-off views of the top: GDS, LEF, Liberty per corner, netlists, SPEF, SDC
+# Hand-off views of both levels, from the routed databases that the sign-off
+# judged, with a manifest of every file
 HANDOFF := $(BUILD)/handoff
-TOP_VIEW_SOURCE := $(BUILD)/count_core/final.odb
-TOP_VIEW_SDC := $(SDC_count_core_func)
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES := func shift
 LIB_ss_100C_1v60 := $(LIB_SLOW)
 LIB_tt_025C_1v80 := $(LIB_TYPICAL)
 LIB_ff_n40C_1v95 := $(LIB_FAST)
@@ -359,28 +364,96 @@ RULES_ss_100C_1v60 := $(RCX_MAX)
 RULES_tt_025C_1v80 := $(RCX_NOMINAL)
 RULES_ff_n40C_1v95 := $(RCX_MIN)
 
+# Top abstract and timing views from the functional constraints, each corner
+# in a session of its own
+TOP_VIEW_SOURCE := $(TOP_BUILD)/final.odb
+TOP_VIEW_SDC := $(SDC_count_core_func)
+TOP_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/count_core_$(corner).lib)
+
+.PHONY: views-count_core
+views-count_core: $(TOP_VIEWS)/count_core.lef $(TOP_MODELS)
+
+$(TOP_VIEWS)/count_core.inputs: FORCE $(TOP_VIEW_SOURCE) $(SRAM_LIB) $(PARTITION_LIB_SLOW) $(PARTITION_LIB_TYPICAL) $(PARTITION_LIB_FAST)
+	$(call stamp,$(TOP_VIEW_SOURCE) flow/common/views.tcl sdc/count_core.sdc $(TOP_VIEW_SDC) $(SRAM_LIB) \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(LIB_$(corner)) $(PARTITION_LIB_$(corner)) $(RULES_$(corner))))
+
+$(TOP_VIEWS)/count_core_ss_100C_1v60.lib: VIEW_LEF_SETTING = VIEW_LEF=$(TOP_VIEWS)/count_core.lef
+$(TOP_MODELS): $(TOP_VIEWS)/count_core_%.lib: $(TOP_VIEWS)/count_core.inputs
+	$(VIEW_LEF_SETTING) $(call write_view,count_core,$(TOP_VIEW_SOURCE),$(TOP_VIEW_SDC),$(LIB_$*) $(SRAM_LIB) $(PARTITION_LIB_$*),$(RULES_$*),$@,$(TOP_BUILD)/logs/views_$*.log)
+
+$(TOP_VIEWS)/count_core.lef: $(TOP_VIEWS)/count_core_ss_100C_1v60.lib
+
+# The partition's final reports write its SPEF beside the netlist
+$(SG)/final_ss.spef $(SG)/final_ff.spef: $(SG)/reports/final_func_summary.rpt
+
+# Files taken over from the level builds, each with the make target that builds it
+# $(call handoff_copy,FILE,SOURCE,TARGET)
+define handoff_copy
+HANDOFF_FILES += $(1)
+HANDOFF_ENTRIES += --entry $(1) $(3) $(2)
+$(HANDOFF)/$(1): $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(eval $(call handoff_copy,count_core.gds,$(TOP_BUILD)/final.gds,gds-count_core))
+$(eval $(call handoff_copy,strip_group.gds,$(SG)/final.gds,gds-strip_group))
+$(eval $(call handoff_copy,count_core.lef,$(TOP_VIEWS)/count_core.lef,views-count_core))
+$(eval $(call handoff_copy,strip_group.lef,$(PARTITION_LEF),views-strip_group))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,count_core_$(corner).lib,$(TOP_VIEWS)/count_core_$(corner).lib,views-count_core)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,strip_group_$(corner).lib,$(PARTITION_LIB_$(corner)),views-strip_group)))
+$(eval $(call handoff_copy,count_core.v,$(TOP_BUILD)/final.v,final_report-count_core))
+$(eval $(call handoff_copy,strip_group.v,$(SG)/final.v,report-strip_group))
+$(eval $(call handoff_copy,count_core_ss_100C_1v60.spef,$(TOP_BUILD)/final_ss.spef,final_report-count_core))
+$(eval $(call handoff_copy,count_core_ff_n40C_1v95.spef,$(TOP_BUILD)/final_ff.spef,final_report-count_core))
+$(eval $(call handoff_copy,strip_group_ss_100C_1v60.spef,$(SG)/final_ss.spef,report-strip_group))
+$(eval $(call handoff_copy,strip_group_ff_n40C_1v95.spef,$(SG)/final_ff.spef,report-strip_group))
+
+# Stand-alone constraints of the top in each mode
+# The timer writes them out on the routed top, at the corners of the final
+# reports, once the working constraints have found the register nearest the mean
+# clock arrival. The written file names that register's clock pin, so it needs
+# neither the sign-off's script nor a built clock tree to find it.
+sdc_session = SDC_DB=$(TOP_VIEW_SOURCE) SDC_SPEF_SS=$(TOP_BUILD)/final_ss.spef SDC_SPEF_FF=$(TOP_BUILD)/final_ff.spef \
+    SDC_LIBS_SS="$(LIB_SLOW) $(SRAM_LIB) $(PARTITION_LIB_SLOW)" SDC_LIBS_FF="$(LIB_FAST) $(SRAM_LIB) $(PARTITION_LIB_FAST)"
+HANDOFF_FILES += $(foreach mode,$(HANDOFF_MODES),count_core_$(mode).sdc)
+HANDOFF_ENTRIES += $(foreach mode,$(HANDOFF_MODES),--entry count_core_$(mode).sdc handoff $(SDC_count_core_$(mode)))
+
+$(HANDOFF)/count_core_%.sdc: $(TOP_VIEW_SOURCE) $(TOP_BUILD)/final_ss.spef $(TOP_BUILD)/final_ff.spef $(PARTITION_LIB_SLOW) $(PARTITION_LIB_FAST) \
+    $(SRAM_LIB) flow/common/handoff_sdc.tcl sdc/count_core.sdc sdc/count_core_%.sdc
+	@mkdir -p $(@D) $(TOP_BUILD)/logs
+	SDC_MODE=$* SDC_IN=$(SDC_count_core_$*) SDC_OUT=$@ $(sdc_session) \
+	  $(call layout,flow/common/handoff_sdc.tcl,$(TOP_BUILD)/logs/handoff_sdc_$*.log)
+
+# Hand-off constraints check: in each mode the hand-off file must give the slack
+# of the working constraints, within SDC_TOLERANCE (ns), at every endpoint and
+# input and on the ten worst paths of setup at ss and of hold at ss and ff
+# The comparison runs at every call, so that a check of another file
+# (HANDOFF_SDC_DIR=FOLDER) leaves no result behind that passes for this one.
+HANDOFF_SDC_DIR ?= $(HANDOFF)
+SDC_TOLERANCE := 0.001
+SDC_CHECK := $(CHECKS)/handoff_sdc
+
+.PHONY: sdc_check-count_core
+sdc_check-count_core: $(foreach mode,$(HANDOFF_MODES),$(SDC_CHECK)/compare_$(mode).rpt)
+	@echo "sdc_check-count_core: PASS, $(HANDOFF_SDC_DIR) within $(SDC_TOLERANCE) ns in $(HANDOFF_MODES)"
+
+$(SDC_CHECK)/compare_%.rpt: FORCE $(HANDOFF_SDC_DIR)/count_core_%.sdc $(TOP_VIEW_SOURCE) $(TOP_BUILD)/final_ss.spef $(TOP_BUILD)/final_ff.spef
+	@mkdir -p $(@D)
+	@echo "sdc_check-count_core: $*, sdc/count_core_$*.sdc against $(HANDOFF_SDC_DIR)/count_core_$*.sdc"
+	SDC_MODE=$* SDC_IN=$(SDC_count_core_$*) SDC_SLACK=$(@D)/working_$*.tsv $(sdc_session) \
+	  $(call layout,flow/common/handoff_sdc.tcl,$(@D)/working_$*.log)
+	SDC_MODE=$* SDC_IN=$(HANDOFF_SDC_DIR)/count_core_$*.sdc SDC_SLACK=$(@D)/handoff_$*.tsv $(sdc_session) \
+	  $(call layout,flow/common/handoff_sdc.tcl,$(@D)/handoff_$*.log)
+	python3 scripts/compare_slack.py --tolerance $(SDC_TOLERANCE) $(@D)/working_$*.tsv $(@D)/handoff_$*.tsv | tee $@
+
+# Collect the files, check the constraints and write the manifest
+# Files that an earlier hand-off left and that are no longer handed over are
+# removed, so that the folder holds exactly what the manifest lists.
 .PHONY: handoff
-handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/count_core_$(corner).lib) $(HANDOFF)/files.done
-
-$(HANDOFF)/count_core_ss_100C_1v60.lib: VIEW_LEF_SETTING = VIEW_LEF=$(HANDOFF)/count_core.lef
-$(HANDOFF)/count_core_%.lib: $(TOP_VIEW_SOURCE) flow/common/top_views.tcl $(TOP_VIEW_SDC) sdc/count_core.sdc
-	@mkdir -p $(HANDOFF)
-	$(VIEW_LEF_SETTING) VIEW_SOURCE=$(TOP_VIEW_SOURCE) VIEW_SDC=$(TOP_VIEW_SDC) VIEW_MODEL=$@ VIEW_RULES=$(RULES_$*) \
-	  VIEW_LIBS="$(LIB_$*) $(SRAM_LIB) $(PARTITION_LIB_$*)" \
-	  $(call layout,flow/common/top_views.tcl,$(HANDOFF)/views_$*.log)
-
-$(HANDOFF)/files.done: $(BUILD)/count_core/final.gds $(BUILD)/count_core/final.v $(BUILD)/strip_group/final.v \
-    $(PARTITION_LEF) $(PARTITION_LIB_SLOW) $(PARTITION_LIB_TYPICAL) $(PARTITION_LIB_FAST)
-	@mkdir -p $(HANDOFF)
-	cp $(BUILD)/count_core/final.gds $(HANDOFF)/count_core.gds
-	cp $(BUILD)/count_core/final.v $(HANDOFF)/count_core.v
-	cp $(BUILD)/strip_group/final.v $(HANDOFF)/strip_group.v
-	cp $(BUILD)/strip_group/final.gds $(HANDOFF)/strip_group.gds
-	cp $(PARTITION_LEF) $(PARTITION_LIB_SLOW) $(PARTITION_LIB_TYPICAL) $(PARTITION_LIB_FAST) $(HANDOFF)/
-	cp $(PARTITION_VIEWS)/*.spef $(HANDOFF)/
-	cp sdc/count_core.sdc sdc/count_core_func.sdc sdc/count_core_shift.sdc $(HANDOFF)/
-	@touch $@
-	@echo "handoff: views in $(HANDOFF)"
+handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) sdc_check-count_core
+	$(foreach stale,$(filter-out $(HANDOFF_FILES) MANIFEST.tsv,$(notdir $(wildcard $(HANDOFF)/*))),rm -f $(HANDOFF)/$(stale);)
+	python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_ENTRIES)
+	@echo "handoff: $(words $(HANDOFF_FILES)) files and MANIFEST.tsv in $(HANDOFF)"
 
 # Whole sign-off: every level from a clean checkout, the sign-off command on
 # each, then the project's own checks

@@ -118,16 +118,17 @@ $(TOP_BUILD)/reports/final_%_summary.rpt: $(TOP_BUILD)/final_ss.spef $(TOP_FLOW)
 # GDS: the routed DEF with the layouts of the kit's cells, the SRAM and the
 # partition merged in, and the pin shapes of the top and the partition copied
 # to the drawing datatype
-TOP_GDS_FILES = $(CELL_GDS) $(SRAM_DIR)/gds/$(SRAM_NAME).gds $(SG)/final.gds
-stream_top = klayout -zz -r $(TOP_FLOW)/stream.py -rd design=$(1) -rd out=$(2) -rd tech=$(LAYOUT_TECH) \
-    -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(TOP_MACRO_LEFS))" -rd gds="$(TOP_GDS_FILES)" -rd blocks=strip_group
+TOP_SRAM_GDS := $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+TOP_BLOCK_GDS := $(SG)/final.gds
+stream_top = $(call stream_gds,$(1),$(2),$(TOP_MACRO_LEFS),$(TOP_SRAM_GDS),$(TOP_BLOCK_GDS))
 
 .PHONY: gds-count_core layout-count_core
 gds-count_core: $(TOP_BUILD)/final.gds
 layout-count_core: $(TOP_BUILD)/final.gds final_report-count_core
 
-$(TOP_BUILD)/gds.inputs: FORCE $(TOP_BUILD)/final.def
-	$(call stamp,$(TOP_BUILD)/final.def $(TOP_FLOW)/stream.py $(TOP_GDS_FILES) $(LAYOUT_TECH) $(TECH_LEF) $(CELL_LEF) $(TOP_MACRO_LEFS),$(call stream_top,,))
+$(TOP_BUILD)/gds.inputs: FORCE $(TOP_BUILD)/final.def $(TOP_BLOCK_GDS)
+	$(call stamp,$(TOP_BUILD)/final.def flow/common/stream_gds.py $(CELL_GDS) $(TOP_SRAM_GDS) $(TOP_BLOCK_GDS) $(LAYOUT_TECH) \
+	    $(TECH_LEF) $(CELL_LEF) $(TOP_MACRO_LEFS),$(call stream_top,,))
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.inputs
 	$(call stream_top,$(TOP_BUILD)/final.def,$@) 2>&1 | tee $(TOP_BUILD)/logs/gds.log
