@@ -41,33 +41,44 @@ set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 # Ring interface
+# The top's ring ports get 20 ns outside the core. Another 10 ns go to the
+# top's wire, which reaches the last partition through up to 5 ns of repeaters
+# at ss.
 set ring_inputs [get_ports {ring_sdi ring_shift ring_upd ring_rst_n}]
-set_input_delay {*}$ring -max 20.0 $ring_inputs
+set_input_delay {*}$ring -max 30.0 $ring_inputs
 set_input_delay {*}$ring -min 0.0 $ring_inputs
-set_output_delay {*}$ring -max 20.0 [get_ports ring_sdo]
+set_output_delay {*}$ring -max 30.0 [get_ports ring_sdo]
 set_output_delay {*}$ring -min 0.0 [get_ports ring_sdo]
 
 # Scan chain ports: chain 0 shifts on clk, chain 1 on ring_clk
-set_input_delay {*}$core -max 10.0 [get_ports {scan_in[0]}]
+# In shift mode they get the shift budget below, in functional mode, where the
+# tester holds them still, 10 ns.
+set scan_budget [dict get {func 10.0 flow 10.0 shift 25.0} $mode]
+set_input_delay {*}$core -max $scan_budget [get_ports {scan_in[0]}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_in[0]}]
-set_output_delay {*}$core -max 10.0 [get_ports {scan_out[0]}]
+set_output_delay {*}$core -max $scan_budget [get_ports {scan_out[0]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[0]}]
-set_input_delay {*}$ring -max 10.0 [get_ports {scan_in[1]}]
+set_input_delay {*}$ring -max $scan_budget [get_ports {scan_in[1]}]
 set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[1]}]
-set_output_delay {*}$ring -max 10.0 [get_ports {scan_out[1]}]
+set_output_delay {*}$ring -max $scan_budget [get_ports {scan_out[1]}]
 set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[1]}]
 
 if {$mode eq "shift"} {
-    # Shift mode: every other port 10 ns outside, a quarter of the shift period
+    # Shift mode: every other port 10 ns outside the core, a quarter of the
+    # shift period, and 15 ns of top wire. The reset and scan enable reach all
+    # four partitions through up to 10 ns of repeaters at ss.
     set core_inputs [get_ports {disc_hit* edge_w_in* edge_e_in* evt_ready run rst_n scan_en}]
-    set_input_delay {*}$core -max 10.0 $core_inputs
+    set_input_delay {*}$core -max 25.0 $core_inputs
     set_input_delay {*}$core -min 0.0 $core_inputs
     set core_outputs [get_ports {edge_w_out* edge_e_out* evt_valid evt_data*}]
-    set_output_delay {*}$core -max 10.0 $core_outputs
+    set_output_delay {*}$core -max 25.0 $core_outputs
     set_output_delay {*}$core -min 0.0 $core_outputs
 } else {
-    # Discriminator inputs: 4.7 ns outside the top and 0.4 ns in its input buffer
-    set_input_delay {*}$core -max 5.1 [get_ports disc_hit*]
+    # Discriminator inputs: 4.7 ns outside the top and 2.0 ns in the top. The top
+    # gives each input a buffer or, where the partition's hold needs it, a delay
+    # cell of up to 1.2 ns at ss, and the top's reference register can lie up to
+    # 0.3 ns after the partition's.
+    set_input_delay {*}$core -max 6.7 [get_ports disc_hit*]
     set_input_delay {*}$core -min 0.0 [get_ports disc_hit*]
 
     # Boundary compare, inputs: 2.0 ns in the neighbour and 0.5 ns of top wire.
@@ -91,12 +102,19 @@ if {$mode eq "shift"} {
 
     # Controls from top flops: 2.0 ns in the top and 4.0 ns of top wire, with
     # 0.4 ns held back for the top's repeaters on that wire
-    set control_inputs [get_ports {evt_ready run rst_n}]
+    set control_inputs [get_ports {evt_ready run}]
     if {$mode eq "flow"} {
         lappend control_inputs [get_ports scan_en]
     }
     set_input_delay {*}$core -max 6.4 $control_inputs
     set_input_delay {*}$core -min 0.0 $control_inputs
+
+    # Core reset release: 2.0 ns in the top's synchroniser and 6.4 ns for the
+    # buffered net that also reaches every top flop across the die. Its earliest
+    # arrival at ff lies over 2 ns after the clock, so a minimum of 1.0 ns spares
+    # the partition a hold delay on the pin.
+    set_input_delay {*}$core -max 8.4 [get_ports rst_n]
+    set_input_delay {*}$core -min 1.0 [get_ports rst_n]
 }
 
 # Clock domain crossings

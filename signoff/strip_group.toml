@@ -20,7 +20,7 @@ sdc = ["sdc/strip_group_shift.sdc"]
 [[timing.port]]
 name = "disc_hit*"
 modes = ["func"]
-input_ns = [0.0, 5.1]
+input_ns = [0.0, 6.7]
 
 # boundary compare: 2.0 ns in the sender, 0.5 ns of top wire; -0.1 ns early for the clock offset of DR-5
 [[timing.port]]
@@ -54,10 +54,11 @@ name = "run"
 modes = ["func"]
 input_ns = [0.0, 6.4]
 
+# core reset release: 2.0 ns in the top's synchroniser, 6.4 ns for its net across the die
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 6.4]
+input_ns = [1.0, 8.4]
 
 # scan ports in functional mode, held to the shift-mode budget
 [[timing.port]]
@@ -66,17 +67,19 @@ modes = ["func"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# ring ports: 20 ns outside the core and 10 ns of top wire
 [[timing.port]]
 name = "ring_*"
 modes = ["func", "shift"]
-input_ns = [0.0, 20.0]
-output_ns = [0.0, 20.0]
+input_ns = [0.0, 30.0]
+output_ns = [0.0, 30.0]
 
+# every other port in shift mode: 10 ns outside the core and 15 ns of top wire
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
+input_ns = [0.0, 25.0]
+output_ns = [0.0, 25.0]
 
 [[timing.port]]
 name = "*"
