@@ -67,9 +67,14 @@ if {$mode eq "shift"} {
     # Shift mode: every other port 10 ns outside the core, a quarter of the
     # shift period, and 15 ns of top wire. The reset and scan enable reach all
     # four partitions through up to 10 ns of repeaters at ss.
-    set core_inputs [get_ports {disc_hit* edge_w_in* edge_e_in* evt_ready run rst_n scan_en}]
+    set core_inputs [get_ports {disc_hit* edge_w_in* edge_e_in* evt_ready run scan_en}]
     set_input_delay {*}$core -max 25.0 $core_inputs
     set_input_delay {*}$core -min 0.0 $core_inputs
+
+    # The reset passes the bypassed synchroniser and the same buffered net as
+    # in functional mode, so it keeps the functional minimum of 1.0 ns.
+    set_input_delay {*}$core -max 25.0 [get_ports rst_n]
+    set_input_delay {*}$core -min 1.0 [get_ports rst_n]
     set core_outputs [get_ports {edge_w_out* edge_e_out* evt_valid evt_data*}]
     set_output_delay {*}$core -max 25.0 $core_outputs
     set_output_delay {*}$core -min 0.0 $core_outputs

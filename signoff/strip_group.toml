@@ -60,6 +60,11 @@ name = "rst_n"
 modes = ["func"]
 input_ns = [1.0, 8.4]
 
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [1.0, 25.0]
+
 # scan ports in functional mode, held to the shift-mode budget
 [[timing.port]]
 name = "scan_*"
