@@ -457,14 +457,19 @@ handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) sdc_check-count_core
 
 # Whole sign-off: every level from a clean checkout, the sign-off command on
 # each, then the project's own checks
+# SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
+OWN_CHECKS := flat-timing budgets port_model check-power-sources scan_shift-strip_group scan_shift-count_core \
+    xcheck equiv_routed-strip_group
+
 .PHONY: signoff
 signoff:
 	$(MAKE) layout-strip_group
 	$(MAKE) layout-count_core
 	$(MAKE) handoff
-	-signoff run signoff/strip_group.toml
-	-signoff run signoff/count_core.toml
-	-$(MAKE) -k flat-timing scan_shift-strip_group scan_shift-count_core xcheck equiv_routed-strip_group
+	-signoff run signoff/strip_group.toml $(SIGNOFF_FLAGS)
+	-signoff run signoff/count_core.toml $(SIGNOFF_FLAGS)
+	-$(MAKE) -k $(OWN_CHECKS)
 
 # Placement gate: the flow stops on an unconstrained endpoint, a constraint
 # that matches nothing, an illegal placement or an unconnected supply

@@ -92,8 +92,10 @@ requirement was eased. Every test named passes at commit 75d3fe6.
    * - DR-11
      - low
      - The top's 0.2 ns on ``disc_hit`` is less than one buffer at ss.
-     - Top 0.4 ns, partition 7.8 ns.
-     - port budgets at sign-off, flat timing
+     - Top 0.4 ns, partition 7.8 ns. The assembled top later needed up to
+       1.2 ns for a hold delay on the pin, so the top now has 2.0 ns and the
+       partition 6.2 ns (run record 9).
+     - port budgets at sign-off, flat timing, ``make budgets``
    * - DR-12
      - low
      - The read port's pins lie on three macro edges, not one, which

@@ -10,12 +10,11 @@ middle band with the crossbar and the bank pipelines, and the set B row. The
 readout leaves on the east edge, and the clock, trigger, ring and test ports
 enter on the west.
 
-The partition figures come from the layout run of commit 5fae690 (``make
-layout-strip_group views-strip_group``), and the top's from the layout run of
-commit 2dcec33 (``make layout-count_core``), which differs from commit e27af61
-only after placement. No input of the partition run changed between these
-commits, and a clean rebuild at b605ca0 gave the same databases. The specification, section 'Floorplan',
-derives the sizes.
+The figures come from the layout run of commit 8c84961 (``make
+layout-strip_group layout-count_core``), whose partition budgets give the
+top's wires their share. The outlines, the stack, the macro placement and the
+grid are those of the earlier signed-off runs (commit b605ca0). The
+specification, section 'Floorplan', derives the sizes.
 
 Outlines and stack
 ------------------
@@ -91,17 +90,17 @@ of the planned 100 um.
      - Hold slack at ff, ``func``
    * - ``strip_group``
      - 50%
-     - +0.284 ns
-     - +0.131 ns
+     - +0.755 ns
+     - +0.126 ns
    * - ``count_core``
      - 77%, macros included
-     - +0.891 ns
-     - +0.092 ns
+     - +0.570 ns
+     - +0.086 ns
 
 The slacks are from the extracted final reports (``make report-strip_group``
 and ``make final_report-count_core``). The router reported no violations and
 no antenna violations at either level. The top's worst setup path ends at
-``din0`` of A0 and keeps its 0.891 ns beyond the 1.0 ns macro margin. Every SRAM
+``din0`` of B2 and keeps its 0.570 ns beyond the 1.0 ns macro margin. Every SRAM
 path figure rests on the macro's typical-only Liberty view, derated by 10%, and
 is an estimate (DR-7).
 
@@ -235,8 +234,9 @@ to ``VSS``, and the SRAMs' ``vccd1`` and ``vssd1`` likewise.
 
 The power stage's grid check found every shape of ``VDD`` and ``VSS``
 connected (``make floorplan-count_core`` at commit e27af61). It reports 16
-strap crossings along the SRAM rows' edges without a met4 to met5 via. The IR
-drop has not been analysed in these runs.
+strap crossings along the SRAM rows' edges without a met4 to met5 via. Fed at
+the ends of its met5 straps, the top's grid drops 0.547% and a partition's
+0.015% (run record 8).
 
 Clock structure
 ---------------
@@ -253,13 +253,13 @@ spacing on met3 to met5.
 
 Below the centre the tree builder balances the top's 2,298 ``clk`` flops and
 the 16 SRAM clock pins against the branch, counting each partition's internal
-delay from its timing view, with a skew bound of 0.35 ns. It built 331 buffers
+delay from its timing view, with a skew bound of 0.35 ns. It built 310 buffers
 over both clocks (``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``). ``ring_clk``
 has its own tree in each level.
 
 Inside a partition an inverter tree with a skew bound of 0.15 ns drives the
-5,357 ``clk`` flops through 481 cells and the 399 ``ring_clk`` flops through
-51 cells, on met3 and met4. The specification, section 'Clocking', gives the
+5,357 ``clk`` flops and the 399 ``ring_clk`` flops through 371 cells in all,
+on met3 and met4. The specification, section 'Clocking', gives the
 insertion delays that these trees reach.
 
 Increment loop
@@ -270,97 +270,177 @@ counter write is 5 cycles for each bank without contention (the
 specification, section 'Increment pipeline'). The wire lengths change only the
 timing of each stage.
 
-.. list-table:: Longest placed wire into each stage of the loop (um)
+.. list-table:: Routed wire into each stage of the loop (um)
    :header-rows: 1
-   :widths: 10 12 12 12 12 12 12 18
+   :widths: 8 12 12 12 12 12 10 11 11
 
    * - Bank
-     - Event port to queue
-     - Queue to request
+     - Event port to VOQ
+     - VOQ head to request
      - Request to read address
      - ``dout1`` to read register
-     - Read register to write data
+     - Read register to ``din0``
      - Loop
      - Latency (cycles)
+     - Event from
    * - A0
-     - 1,685
-     - 424
-     - 1,079
-     - 99
-     - 746
-     - 3,935
-     - 5
-   * - A1
-     - 1,608
-     - 334
-     - 331
-     - 94
-     - 744
-     - 3,018
-     - 5
-   * - A2
-     - 1,515
-     - 296
-     - 918
-     - 211
-     - 615
-     - 3,344
-     - 5
-   * - A3
-     - 1,457
-     - 749
-     - 1,655
-     - 292
-     - 586
-     - 4,446
-     - 5
-   * - B0
-     - 1,685
-     - 874
-     - 1,511
+     - 1,835
+     - 1,919
+     - 1,182
      - 122
-     - 747
-     - 4,817
+     - 1,881
+     - 6,939
      - 5
+     - ``u_sg0``
+   * - A1
+     - 1,845
+     - 1,328
+     - 383
+     - 78
+     - 1,418
+     - 5,052
+     - 5
+     - ``u_sg3``
+   * - A2
+     - 1,910
+     - 881
+     - 1,206
+     - 178
+     - 1,326
+     - 5,500
+     - 5
+     - ``u_sg2``
+   * - A3
+     - 1,864
+     - 1,166
+     - 2,233
+     - 273
+     - 1,400
+     - 6,936
+     - 5
+     - ``u_sg1``
+   * - B0
+     - 1,835
+     - 1,661
+     - 1,510
+     - 170
+     - 1,645
+     - 6,820
+     - 5
+     - ``u_sg1``
    * - B1
-     - 1,608
-     - 342
-     - 844
-     - 95
-     - 751
-     - 3,545
+     - 1,845
+     - 1,156
+     - 872
+     - 77
+     - 1,429
+     - 5,378
      - 5
+     - ``u_sg0``
    * - B2
-     - 1,515
-     - 313
-     - 1,394
-     - 201
-     - 574
-     - 3,796
+     - 1,910
+     - 825
+     - 1,610
+     - 184
+     - 1,417
+     - 5,946
      - 5
+     - ``u_sg3``
    * - B3
-     - 1,457
-     - 757
-     - 1,793
-     - 281
-     - 580
-     - 4,586
+     - 1,864
+     - 1,583
+     - 2,261
+     - 195
+     - 1,175
+     - 7,079
      - 5
+     - ``u_sg2``
 
-Each length is the Manhattan length of the longest placed wire into that
-stage, and the loop sums every column but the read register's. The first
-column is shared by the two banks of a lane. The table comes from
-the placed top of the present stack (``make report-count_core`` on the
-placement of commit e27af61 with the 674.56 um partition), and
-runs/place_loop_wires.txt keeps the report.
+Each length sums the routed lengths of the nets on the worst setup path at
+ss into that stage, every branch of those nets included, and the loop sums
+all five stages. The first column is shared by the two banks of a lane, which
+take their events from the same VOQs. Inside the partitions the event port
+has a wire of its own, which this table leaves out. The figures come from the
+routed top that was rebuilt from the working tree after commit 8c84961
+(``make bank-table``, which runs scripts/bank_table.tcl), and
+runs/bank_table.txt keeps its report. The latency is the one that the
+testbench's latency run measured in sign-off's bench check on the same
+working tree (``signoff run signoff/count_core.toml --only
+lock,design,bench``), whose RTL is that of commit 8c84961. That run sends the
+event of each bank from the partition in the last column. The longest loops
+are those of B3 (7.1 mm), A0 and A3 (6.9 mm each), and every bank writes 5
+cycles after the event port.
 
-The wires from the bank request to the read address run longer than the
-plan's 0.5 mm, up to 1.79 mm at B3, because the placer keeps the request
-registers near the crossbar. That path has a full cycle, and the report gives
-it at least 8.5 ns of slack at ss. The half-cycle read from ``dout1`` keeps at
-least 3.9 ns, and the write port at least 0.26 ns beyond the 1.0 ns macro
-margin (A1). These slacks are placement estimates on the typical-only SRAM
-model.
+.. list-table:: Setup slack of each stage at ss, functional mode (ns)
+   :header-rows: 1
+   :widths: 10 18 18 18 18 18
+
+   * - Bank
+     - Event port to VOQ
+     - VOQ head to request
+     - Request to read address
+     - ``dout1`` to read register
+     - Read register to ``din0``
+   * - A0
+     - 5.150
+     - 4.346
+     - 9.065
+     - 4.080
+     - 3.942
+   * - A1
+     - 4.684
+     - 4.191
+     - 10.205
+     - 4.170
+     - 4.242
+   * - A2
+     - 5.606
+     - 4.485
+     - 9.217
+     - 4.135
+     - 3.779
+   * - A3
+     - 5.874
+     - 5.183
+     - 8.352
+     - 4.123
+     - 3.654
+   * - B0
+     - 5.150
+     - 5.684
+     - 9.053
+     - 3.999
+     - 4.021
+   * - B1
+     - 4.684
+     - 4.635
+     - 9.869
+     - 4.119
+     - 3.426
+   * - B2
+     - 5.606
+     - 4.583
+     - 8.964
+     - 4.029
+     - 3.696
+   * - B3
+     - 5.874
+     - 5.185
+     - 8.026
+     - 4.076
+     - 4.323
+
+The stages that start or end at the SRAM keep their slack beyond the 1.0 ns
+macro margin, and these figures are estimates on the typical-only SRAM
+model. The request wires run up to 2.26 mm (B3), because the placer keeps the
+request registers near the crossbar, and keep at least 8.03 ns. The
+half-cycle read keeps at least 4.00 ns (B0), and the path from the read data
+register to ``din0`` at least 3.43 ns (B1). The tightest path of the loop is
+not in these columns. It runs from ``update_address`` through the forwarding
+compare and the increment to ``din0`` of B2 and keeps 0.570 ns, the top's
+worst setup path (run record 'Worst paths of the routed layout'). Note that
+the sums are longer than the distances between the registers, because they
+follow the routes and count every branch.
 
 The testbench's latency run measures the latency at the ports. It sends one
 isolated hit for each of the eight banks in turn and triggers a view swap just
@@ -368,4 +448,4 @@ after it, so that the event is the last of its view. The readout then starts
 at a fixed distance from the counter write (``rd_valid`` of the first word
 follows the write by 5 cycles), so the first word's edge gives the write edge.
 The run prints ``FIGURE incr_latency_max``, which sign-off holds to at most 5.
-It printed 5 on the RTL at commit bd98e7b.
+It printed 5 in the bench run named above, and 5 cycles for every bank.

@@ -12,4 +12,5 @@ with four ``strip_group`` partitions under the top ``count_core`` at 75 MHz.
    interface
    floorplan
    integration
+   budgets
    design_review

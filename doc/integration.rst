@@ -2,92 +2,228 @@
 Integration notes
 =================
 
-The counting core is handed over as one hard block, ``count_core``, which
-holds the four ``strip_group`` partitions, the eight SRAMs and the top's own
-logic. You place it with its south edge against the discriminator array, whose
-front-end latches drive the 1,536 ``disc_hit`` pins on that edge. The readout
-port on the east edge goes to the chip's serializer, and the clock, trigger,
-ring and test ports enter on the west edge. The floorplan note gives the pin
-positions, and the interface description gives every port and its budget.
+The counting core is handed over as one hard block, ``count_core``, of
+3,142.72 x 1,895.84 um. It holds the four ``strip_group`` partitions, the
+eight SRAMs and the top's own logic, and it routes on met1 to met5. You place
+it with its south edge against the discriminator array, whose front-end
+latches drive the 1,536 ``disc_hit`` pins on that edge. The readout port on
+the east edge goes to the chip's serializer, and the clock, trigger, ring and
+test ports enter on the west edge. The interface description gives every
+port's function, and the floorplan note the layout inside the block.
+
+The figures in these notes come from the layout run of commit 8c84961
+(``make layout-strip_group layout-count_core handoff``), unless a figure names
+another run. Later commits changed no input of the layout, and the README
+names the commit of the release.
 
 Hand-off views
 --------------
 
-The Makefile builds each view into ``build/``, which is not committed, and
-``make handoff`` collects them in ``build/handoff``. The views come from the
-layout runs that the floorplan note names.
+``make handoff`` builds every view from the routed databases that the
+sign-off judged, into ``build/handoff``, which is not committed.
+``MANIFEST.tsv`` in that folder gives each file's size, SHA-256, the commit
+that built it (marked ``-dirty`` when the work tree differed from it) and its
+make target.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 46 42
+   :widths: 34 66
 
-   * - View
-     - Files
-     - Make target
-   * - GDS
-     - ``build/count_core/final.gds``, with the cells, the SRAMs and the
-       partition merged in
-     - ``make gds-count_core``
-   * - GDS
-     - ``build/strip_group/final.gds``
-     - ``make gds-strip_group``
-   * - LEF
-     - ``build/strip_group/views/strip_group.lef``
-     - ``make views-strip_group``
-   * - Liberty
-     - ``strip_group_ss_100C_1v60.lib``, ``strip_group_tt_025C_1v80.lib``
-       and ``strip_group_ff_n40C_1v95.lib`` in ``build/strip_group/views/``
-     - ``make views-strip_group``
-   * - netlist
-     - ``build/count_core/final.v``, ``build/strip_group/final.v``
-     - ``make final_report-count_core``, ``make report-strip_group``
-   * - SPEF
-     - ``final_ss.spef`` and ``final_ff.spef`` in ``build/count_core/`` and
-       ``build/strip_group/``
-     - ``make final_report-count_core``, ``make report-strip_group``
-   * - SDC
-     - ``sdc/count_core_func.sdc``, ``sdc/count_core_shift.sdc``, and the
-       same pair for ``strip_group``
-     - in the repository
+   * - File
+     - Contents
+   * - ``count_core.gds``
+     - the block, with the partitions, the SRAMs and the cells merged in
+   * - ``strip_group.gds``
+     - one partition
+   * - ``count_core.lef``, ``strip_group.lef``
+     - abstracts, with the pins and an obstruction over the whole outline on
+       every layer
+   * - ``count_core_CORNER.lib``, ``strip_group_CORNER.lib``
+     - timing models at ``ss_100C_1v60``, ``tt_025C_1v80`` and
+       ``ff_n40C_1v95``, each written in a session of its own
+   * - ``count_core.v``, ``strip_group.v``
+     - routed netlists, in which the top instantiates ``strip_group`` four
+       times
+   * - ``count_core_ss_100C_1v60.spef``, ``count_core_ff_n40C_1v95.spef``,
+       and the same pair for ``strip_group``
+     - the parasitics of the final reports, extracted with the largest and
+       the smallest RC rules. Read the partition's file with ``-path`` once for
+       each of ``u_sg0`` to ``u_sg3``.
+   * - ``count_core_func.sdc``, ``count_core_shift.sdc``
+     - constraints of each mode that need no other file
 
-The Makefile does not build a LEF or a Liberty view of ``count_core``.
-Without them, you take the top's GDS with the routed netlists and SPEF of both
-levels, and time the core flat. ``make flat-timing`` times both levels together from
-their routed netlists and parasitics in each mode, and fails on negative slack
-or a clock beyond the caps. This document records no result of it.
+You can time the core in two ways. Flat timing reads both netlists and all
+five parasitics files with the constraints, which is what ``make
+flat-timing`` does. Timing by model reads ``count_core.lef`` and the
+``count_core`` Liberty. The model was written from the functional
+constraints, so it holds no shift-mode arcs, and it leaves out exceptions
+given with ``-through`` or ``-to``. ``make port_model`` compares its arcs
+with flat timing for every port group at ss and ff, and the largest
+difference was 9 ps (run record 9). The model's setup and hold arcs carry the
+5% derates, and its clock-to-output arcs carry none. Time the chip with the
+same 5% cell and net derates, so that your timer derates the output arcs as
+the flat run does.
 
-Each mode's SDC sources ``sdc/count_core.sdc``, which in turn sources
-``/opt/signoff/sdc.tcl``, installed with the sign-off command, to find the
-register whose clock arrival is nearest the mean. Your timer needs that file,
-or the same reference pin set by hand.
+Placement and pins
+------------------
 
-Port timing
------------
+Place the block in orientation N, with its south edge on the discriminator
+array. Every ``disc_hit`` pin lies on met2 on the south edge, in bit order from
+the west, every 1.84 um within a partition. The 384 pins of partition p start
+at x = 48.07 + 780.62 p um, so bit 0 is at 48.07 um and bit 1,535 at
+3,094.65 um. Bit 4c + k is threshold k of channel c = 12 x strip + segment,
+and each partition serves 8 strips.
 
-The port budgets count from the mean clock arrival at the core's registers,
-not from the ``clk`` pin. An input delay of 4.7 ns on ``disc_hit`` thus means
-that the data arrives 4.7 ns after the clock edge reaches the average flop of
-the top. In the routed top of commit 2dcec33 (``make layout-count_core``) that mean
-lies 4.543 ns after the ``clk`` pin at ss and 1.683 ns after it at ff.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 44 34
 
-The budgets assume a ``sky130_fd_sc_hd__buf_2`` driving each ``disc_hit``
-pin, a ``sky130_fd_sc_hd__buf_4`` on every other input, 20 fF on the readout
-outputs and 10 fF on the others. The resets are asynchronous inputs in
-``func``. The top bounds their assertion to one ``clk`` period (``rst_n``) and
-20 ns (``ring_rst_n``), and its synchronisers time the release. In ``shift``
-the synchronisers are bypassed, and the resets are timed as ordinary inputs.
+   * - Edge
+     - Layer
+     - Pins
+     - Position (um)
+   * - south
+     - met2
+     - ``disc_hit[1535:0]``
+     - x 48.07 to 3,094.65
+   * - west
+     - met3
+     - ``clk``
+     - y 1,307.30
+   * - west
+     - met3
+     - ``rst_n``, ``view_trig``
+     - y 1,209 to 1,213
+   * - west
+     - met3
+     - ``ring_clk``, ``ring_rst_n``, ``ring_sdi``, ``ring_shift``,
+       ``ring_upd``, ``ring_sdo``
+     - y 707 to 749
+   * - west
+     - met3
+     - ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - y 719 to 791
+   * - east
+     - met3
+     - ``rd_data[31:0]``, ``rd_valid``, ``rd_last``, ``rd_ready``
+     - y 1,243 to 1,379
+
+The LEF gives each pin's exact shape. The west and east pins are placed by
+the layout run within these bands, so their order can change between runs.
+
+Keep-outs and routing layers
+----------------------------
+
+The block uses every routing layer up to met5 over its whole outline, and
+met5 is the kit's top metal. Route nothing of the chip over the block. The
+LEF blocks the outline on every layer from the wells to met5. Bring
+``disc_hit`` to the south edge on met2, and the other signals to the west and
+east edges on met3.
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are the top's horizontal met5 straps,
+1.6 um wide, which run across the die from the west edge to the east edge.
+Connect the chip's core ring to both ends of every strap, on met5 at the
+west (x = 0) and east (x = 3,142.72 um) edges. The ``VDD`` straps are
+centred at y = 34.56 + 27.2 k um and the ``VSS`` straps at y = 20.96 +
+27.2 k um, for k from 0 to 68, so each net has 69 straps and the nets
+alternate every 13.6 um. The ``VDD`` strap at y = 15.30 um stops at the core
+edges and needs no feed. No met4 strap reaches a die edge.
+
+The requirements allow a static IR drop of 3% per rail with each SRAM taken at
+4 mW. The two levels' drops add, so the top's grid may lose 2% and each
+partition's grid 1%. Fed at the strap ends on the sign-off's workload
+(179.95 mW at the typical corner), the top's grid lost 0.547% (9.85 mV on
+``VDD``) and a partition's 0.015%, or 0.562% of the 3% in all (run record 8).
+Each net carries about 100 mA, half through each edge, and one strap end
+carries at most 4.2 mA. The chip's ring must hold the supply at the strap ends
+within its own budget, which lies outside the core's 3%.
 
 Clock
 -----
 
 ``clk`` runs at 75 MHz in ``func`` and 25 MHz in ``shift``, and ``ring_clk``
-at 20 MHz in both, asynchronous to ``clk``. ``scan_mode`` is static, 1 in
-``shift`` and 0 in ``func``. The front-end latches hang on the same clock root
-as the core. Balance their branch so that they see the edge at the core's
-mean arrival, since any offset between the two adds to or takes from the
-``disc_hit`` budget. The same holds for the serializer and the readout port.
-The specification, section 'Clocking', gives the spread of the core's
-arrivals.
+at 20 MHz in both, asynchronous to ``clk``. ``clk`` enters at the west pin
+and reaches every flop and SRAM clock pin of both levels through the block's
+own tree.
+
+.. list-table:: Clock arrival after the ``clk`` pin, flat timing without derates
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Clock pins
+     - ss
+     - ff
+   * - every ``clk`` flop and SRAM clock pin, rising edge
+     - 4.614 to 4.874 ns
+     - 1.692 to 1.823 ns
+   * - the same pins, falling edge
+     - 4.430 to 4.818 ns
+     - 1.684 to 1.802 ns
+   * - every ``ring_clk`` flop
+     - 3.257 to 3.599 ns
+     - 1.237 to 1.312 ns
+
+The requirements cap the insertion delay at 6.0 ns and the skew at 0.7 ns.
+The front-end latches and the serializer hang on the same root as the core,
+and the port budgets count from the mean clock arrival at the core's
+registers, not from the ``clk`` pin. The hand-off constraints name the
+register whose arrival lies nearest that mean as the reference pin of every
+port delay. Its clock arrives 4.81 ns after the ``clk`` pin at ss and 1.78 ns
+at ff (midway between the early and late arrivals with the 5% derates).
+Balance the branch of the front-end latches and of the serializer to these
+arrivals, because any offset between them and the core adds to or takes from
+the port budgets.
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - Ports
+     - Clock
+     - Delay outside
+     - Drive or load
+   * - ``disc_hit``
+     - ``clk``
+     - 0 to 4.7 ns
+     - ``sky130_fd_sc_hd__buf_2``
+   * - ``view_trig``
+     - ``clk``
+     - 0 to 7.3 ns
+     - ``sky130_fd_sc_hd__buf_4``
+   * - ``rd_data``, ``rd_valid``, ``rd_last`` out, ``rd_ready`` in
+     - ``clk``
+     - 0 to 6.0 ns
+     - 20 fF, ``sky130_fd_sc_hd__buf_4``
+   * - ``ring_sdi``, ``ring_shift``, ``ring_upd`` in, ``ring_sdo`` out
+     - ``ring_clk``
+     - 0 to 20 ns
+     - ``sky130_fd_sc_hd__buf_4``, 10 fF
+   * - every port in ``shift``
+     - ``clk`` or ``ring_clk``
+     - 0 to 10 ns
+     - as in ``func``
+   * - scan ports in ``func``
+     - ``clk``
+     - 0 to 4.0 ns
+     - held still by the tester
+
+The resets are asynchronous inputs in ``func``. The constraints bound their
+assertion to one ``clk`` period (``rst_n``) and 20 ns (``ring_rst_n``), and the
+block's synchronisers time the release. In ``shift`` the synchronisers are
+bypassed, and the resets are timed as ordinary inputs.
+
+``make sdc_check-count_core`` times the routed block with the hand-off
+constraints and with the working ones, and fails when any endpoint's slack
+differs by more than 1 ps. A timer that chooses its reference register anew
+for each corner alone can read port-path slack up to 126 ps away from these
+constraints at ss, through clock reconvergence credit, so keep the reference
+pin that the files name.
 
 Reset sequence
 --------------
@@ -141,20 +277,32 @@ the configuration bits that the shift registers hold, and loads the status
 fields into them. Shift the wanted configuration in with every status read,
 so that the shift registers always hold it at the next update.
 
-Power
------
+Scan
+----
 
-The supply pins ``VDD`` and ``VSS`` are the top's met5 straps, 1.6 um wide,
-which run east to west across the whole die and reach its west and east
-edges. Connect the chip grid to them on met5. Inside, the top's met4 straps
-and the met5 straps feed the partitions' met4 pins and the SRAMs' met4 rings.
-The floorplan note gives the pitches.
+Every flop of both levels is a scan flop, and the block has eight chains.
+Hold ``scan_mode`` at 1 for scan test, which bypasses the reset
+synchronisers, and at 0 in operation. ``scan_en`` selects shift. Shift
+``clk`` at 25 MHz and ``ring_clk`` at 20 MHz. The SRAMs are not scanned.
 
-The requirements allow a static IR drop of 3% per rail, with each SRAM taken at
-4 mW over its Liberty power. The drops of the two levels add, so the top's
-grid may lose 2% between its met5 pins and the partitions' pins, the SRAM
-rings and its own cells, and each partition's grid 1% between its met4 pins
-and its cells. These shares count from the core's met5 pins, so the chip grid
-must deliver the supply at those pins within its own budget, which is outside
-the core's 3%. The layout runs named in the floorplan note do not analyse the
-IR drop.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Ports
+     - Clock
+     - Chain
+   * - ``scan_in[p]``, ``scan_out[p]``, p = 0 to 3
+     - ``clk``
+     - the ``clk`` chain of partition ``u_sgp``, 5,357 flops
+   * - ``scan_in[4:6]``, ``scan_out[4:6]``
+     - ``clk``
+     - 766 top flops each
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``ring_clk``
+     - 69 top flops, then the ``ring_clk`` chains of ``u_sg0`` to ``u_sg3``
+       (399 flops each), 1,665 in all
+
+The chains are stitched by placement, so their order of flops follows the
+layout. ``make scan_shift-count_core`` shifts a marker through every chain
+of the routed netlists and checks each length.

@@ -1,0 +1,334 @@
+=================
+Partition budgets
+=================
+
+The four ``strip_group`` copies are hardened once and signed off on their own,
+so every path that crosses a partition edge is timed in two halves. The
+partition sees an input or output delay at each pin, and the top sees the
+partition's timing view. These delays are the partition's port budgets. Its
+constraints (``sdc/strip_group.sdc``) set them, and its sign-off configuration
+holds the same figures as limits.
+
+Budgets
+-------
+
+In ``func`` a path on ``clk`` shares the 13.333 ns period between the sending
+side, the top wire and the receiving side, and leaves 0.4 ns of setup
+uncertainty. The partition keeps what its budget does not give away. In
+``shift`` every port on ``clk`` gets 25 ns. Of these, 10 ns lie outside the
+core, a quarter of the 40 ns shift period as at the top's own ports, and 15 ns
+go to the top's wire, because the reset and scan enable reach all four
+partitions through up to 10 ns of repeaters at ss. The ring ports run on
+``ring_clk`` (50 ns) in both modes and get 30 ns, the top's 20 ns of the
+requirements, section 4, and 10 ns of top wire. The minimum delay is 0 unless
+the table gives another.
+
+.. list-table:: Partition port budgets (ns)
+   :header-rows: 1
+   :widths: 17 8 11 11 9 11 13 20
+
+   * - Ports
+     - Clock
+     - ``func``, min / max
+     - ``shift``, min / max
+     - Partition
+     - Top wire
+     - Other side
+     - Reason
+   * - ``disc_hit`` in
+     - ``clk``
+     - 0 / 6.7
+     - 0 / 25
+     - 6.2 receives
+     - 2.0
+     - 4.7, front-end latches
+     - The requirements give 4.7 ns outside the top. The top keeps 2.0 ns for
+       an input buffer or, where the partition's hold needs it, a delay cell of
+       up to 1.2 ns at ss, and for up to 0.3 ns by which its reference register
+       can follow the partition's.
+   * - ``edge_w_in``, ``edge_e_in``
+     - ``clk``
+     - -0.1 / 2.5
+     - 0 / 25
+     - 10.4 receives
+     - 0.5
+     - 2.0, neighbour sends
+     - Boundary compare, the one-cycle path of the requirements, section 3. The minimum allows 0.3 ns of clock offset between neighbours at ff.
+   * - ``edge_w_out``, ``edge_e_out``
+     - ``clk``
+     - 0 / 10.9
+     - 0 / 25
+     - 2.0 sends
+     - 0.5
+     - 10.4, neighbour receives
+     - The same path seen from the sending partition.
+   * - ``evt_valid``, ``evt_data`` out
+     - ``clk``
+     - 0 / 10.9
+     - 0 / 25
+     - 2.0 sends
+     - 4.0
+     - 6.9, queue head
+     - The event port's register drives a long wire to the crossbar's queues.
+   * - ``evt_ready``, ``run`` in
+     - ``clk``
+     - 0 / 6.4
+     - 0 / 25
+     - 6.5 receives
+     - 4.4
+     - 2.0, top flops
+     - The controls leave top flops. The wire gets 0.4 ns more for the top's repeaters.
+   * - ``rst_n`` in
+     - ``clk``
+     - 1.0 / 8.4
+     - 1.0 / 25
+     - 4.5 receives
+     - 6.4
+     - 2.0, top's synchroniser
+     - The core reset release reaches the partitions over the buffered net
+       that also reaches every top flop across the die. Even at ff it arrives
+       more than 1.0 ns after the reference edge, so the 1.0 ns minimum spares
+       the partition a hold delay on the pin. The reset takes the same net in
+       ``shift``.
+   * - ``ring_sdi``, ``ring_shift``, ``ring_upd``, ``ring_rst_n`` in
+     - ``ring_clk``
+     - 0 / 30
+     - 0 / 30
+     - 19.6 receives
+     - 10
+     - 20, top's ring ports
+     - The top's wire reaches the last partition through up to 5 ns of
+       repeaters at ss.
+   * - ``ring_sdo`` out
+     - ``ring_clk``
+     - 0 / 30
+     - 0 / 30
+     - 19.6 sends
+     - 10
+     - 20, top's ring port
+     - As the ring inputs.
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - ``clk``
+     - 0 / 10
+     - 0 / 25
+     - 14.6 in ``shift``
+     - 15 in ``shift``
+     - 10
+     - Chain 0 shifts on ``clk``. The tester holds the scan ports still in ``func``.
+   * - ``scan_in[1]``, ``scan_out[1]``
+     - ``ring_clk``
+     - 0 / 10
+     - 0 / 25
+     - 24.6 in ``shift``
+     - 15 in ``shift``
+     - 10
+     - Chain 1 shifts on ``ring_clk``.
+   * - ``scan_en`` in
+     - ``clk``
+     - constant 0
+     - 0 / 25
+     - 14.6 receives
+     - 15
+     - 10
+     - Case analysis holds it at 0 in ``func``.
+   * - ``scan_mode`` in
+     -
+     - constant 0
+     - constant 1
+     -
+     -
+     -
+     - Static in each mode, set by case analysis.
+
+``clk`` and ``ring_clk`` are clocks and carry no budget. The top ties the
+outer edge inputs of ``u_sg0`` (``edge_w_in``) and ``u_sg3``
+(``edge_e_in``) to constants and leaves their outer edge outputs open.
+
+Where a budget counts from
+--------------------------
+
+A budget counts from the mean clock arrival at the partition's registers, not
+from its ``clk`` pin (the specification, section 'Clocking'). The constraints
+name the register whose arrival, midway between early and late, lies nearest
+that mean as the delay's reference pin. The timer then counts each delay from
+that register's own clock arrival, with the 5% derates applied:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Delay
+     - Setup (maximum)
+     - Hold (minimum)
+   * - Input
+     - from the reference's late arrival
+     - from the reference's early arrival
+   * - Output
+     - from the reference's early arrival, one period later
+     - from the reference's late arrival
+
+In the assembled top of the rebuilt layout the ``clk`` reference of each copy
+sees the edge 4.455 to 4.465 ns (early) and 4.924 to 4.935 ns (late) after
+the top's ``clk`` pin at ss, and 1.717 to 1.722 ns and 1.897 to 1.904 ns at ff
+(run record 'Partition budgets and the top's model against flat timing').
+Early and late thus differ by 0.47 ns at ss, so a check of the budgets must
+take the same side as the timer.
+
+Checking the budgets
+--------------------
+
+``make budgets`` holds the assembled core to these budgets. For each mode it
+reads both levels' routed netlists and parasitics at ss and ff with the top's
+constraints, as ``make flat-timing`` does, and reads the budgets from the
+partition's constraints of that mode. It finds each copy's reference register
+by the same rule as the constraints, among that copy's registers in the top,
+and then measures every partition pin of every copy:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Pin
+     - Used for setup, at ss
+     - Used for hold, at ff
+   * - Input
+     - latest arrival less the reference's late arrival
+     - earliest arrival less the reference's early arrival
+   * - Output
+     - the reference's early arrival plus the period less 0.4 ns, less the required time
+     - the reference's late arrival plus 0.05 ns, less the earliest time the top allows
+
+An input's arrival is read at the copy's own first cell and an output's
+required time at the copy's own driver, so the whole top net counts as used.
+The short stub inside the partition, which the partition's own timing counts
+as well, makes the check slightly pessimistic. A pin fails where its setup
+use exceeds the maximum delay or its hold use falls below the minimum. A pin that has no path fails too, unless it is a clock, a port that
+case analysis holds, or an outer edge port of ``u_sg0`` or ``u_sg3``. The
+check prints one line per port group with its worst margins, writes every
+pin's row to ``$(BUILD)/budgets/budgets_MODE.rpt`` and ends with a PASS or
+FAIL line. Set ``BUDGETS`` to write elsewhere.
+
+To see the check fail, tighten a budget through the environment. The
+variable holds pairs of a port pattern and a time in ns, by which the
+maximum delays shrink and the minimum delays grow (a negative time loosens)::
+
+    PORT_BUDGET_TIGHTEN="evt_valid 2.5 evt_data* 2.5" make budgets
+
+``make budgets`` passes in both modes on the layout rebuilt from the working
+tree after commit 8c84961 (run record 'Partition budgets and the top's model
+against flat timing'). The table gives the worst margin of each port group
+over all four copies.
+
+.. list-table:: Margins of the rebuilt layout (ns)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Ports
+     - ``func`` setup
+     - ``func`` hold
+     - ``shift`` setup
+     - ``shift`` hold
+   * - ``disc_hit``
+     - +1.557
+     - +0.054
+     - +14.557
+     - +0.054
+   * - ``edge_*_in``
+     - +1.346
+     - +0.370
+     - +23.846
+     - +0.270
+   * - ``edge_*_out``
+     - +3.872
+     - +0.422
+     - +17.972
+     - +0.422
+   * - ``evt_valid``, ``evt_data``
+     - +1.103
+     - +0.352
+     - +15.203
+     - +0.352
+   * - ``evt_ready``
+     - +4.113
+     - +0.322
+     - +22.713
+     - +0.322
+   * - ``run``
+     - +3.533
+     - +0.449
+     - +22.133
+     - +0.449
+   * - ``rst_n``
+     - +0.443
+     - +0.247
+     - +5.708
+     - +0.724
+   * - ``ring_*``
+     - +6.469
+     - +0.227
+     - +5.638
+     - +0.227
+   * - ``scan_*``
+     - +3.616
+     - +0.177
+     - +11.967
+     - +0.177
+
+The tightest budget is the release of the core reset in ``func``, which
+arrives at ``u_sg3`` 7.957 ns after the reference and keeps 0.443 ns of its
+8.4 ns. Its earliest arrival at ff lies 0.247 ns above the 1.0 ns minimum.
+The ``disc_hit`` hold margin is that of the top's input buffer alone, as the
+rebuilt top needed no delay cell on these inputs.
+
+The top's timing model
+----------------------
+
+``make handoff`` writes a Liberty model of ``count_core`` at each corner.
+``make port_model`` sets the model's port arcs at ss and ff against the flat
+run, with the partitions as routed netlists and parasitics rather than as
+their timing views::
+
+    make port_model PORT_MODEL=build/handoff/count_core_CORNER.lib
+
+``CORNER`` stands for ``ss_100C_1v60`` and ``ff_n40C_1v95``. The check
+covers every port of the groups ``disc_hit``, ``view_trig``, ``rd_*``,
+``ring_*`` and ``scan_*``, for rising and falling data:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Port
+     - Model
+     - Flat run
+   * - Input
+     - setup and hold constraints against ``clk`` or ``ring_clk``
+     - the requirement at the port, from its required times with the clock
+       edge at the clock pin
+   * - Output
+     - clock-to-output delay of the late and the early arc
+     - latest and earliest arrival at the port
+
+The model was written from the functional constraints with ideal port edges,
+so the flat run reads the same constraints without the port drivers and the
+tables are read at their zero transition index. Output arcs are read at the
+constraints' load on the port plus the model's own pin capacitance,
+interpolated linearly on the load axis, which is the load your timer gives a
+model's output. Clock uncertainty is left out on both sides.
+
+The model's setup and hold arcs carry the 5% derates of the constraints, and
+its clock-to-output arcs carry none, as a timer derates a cell's delays but
+not its checks. The check therefore compares the constraints with the derated
+flat run and the output delays with the flat run without derates. When you
+time the chip with the model, set the same 5% cell and net derates, so that
+your timer derates the model's output arcs as the flat run does.
+
+The tolerance is 50 ps (``PORT_MODEL_TOLERANCE``), the hold uncertainty of the
+requirements. A model error below it stays within the margin that every hold
+check at the chip keeps, and it is an eighth of the setup uncertainty. The
+check fails on any arc beyond it, on an arc that one side has and the other
+lacks, and on any line of the model it cannot parse. ``rst_n`` and
+``ring_rst_n`` are left out, because both resets are asserted asynchronously
+in ``func`` and the constraints bound them by a maximum delay without a clock.
+The report goes to ``$(BUILD)/port_model/port_model.rpt``, or to
+``PORT_MODEL_OUT``.
