@@ -83,7 +83,8 @@
       "+test=saturation +seed=7",
       "+test=reset_core +seed=8",
       "+test=reset_both +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=channels +seed=10"
+      "+test=channels +seed=10",
+      "+test=shift_mode +seed=11"
     ]
   },
   "macros": [

@@ -350,6 +350,41 @@ An update loads bits 194:163 from the status copy and sends bits 162:0 to the
 core. The specification, section 'Register ring', gives the spacing of updates
 and the timing of the crossings.
 
+Status reads
+~~~~~~~~~~~~
+
+A status handshake refreshes each node's status copy from the core's counters,
+and an update loads the copy as it stood before the update's edge. An update
+therefore reads each counter as it stood at one ``clk`` edge, which lies within
+the 16 ``ring_clk`` cycles before the update and ahead of the third
+``ring_clk`` edge before it. A change is never read at the first three
+``ring_clk`` edges after it, and is always read from 16 cycles after it. In
+between you can read the old or the new value.
+
+A reset suspends this rule for a short time, as the table gives. Edge n is the
+nth rising edge of ``ring_clk`` after the named reset rises. The rules of this
+section hold in ``func``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Reset
+     - What an update reads
+   * - ``rst_n`` alone
+     - At edges 1 to 3, the counts from before ``rst_n`` fell. From edge 6,
+       0 until a counter first changes after the clear. Edges 4 and 5 read
+       either.
+   * - ``ring_rst_n`` alone
+     - 0 from the fall to edge 5. At edges 7 to 11, the counts as they stood
+       at one ``clk`` edge between 16 ``ring_clk`` cycles before the fall and
+       the fourth ``clk`` edge after it. Edge 6 reads 0 or that word, and
+       edges 12 to 15 that word or a newer one. From edge 16 the rule above
+       holds.
+   * - Both, low at once
+     - 0 from the fall of ``ring_rst_n`` until a counter first changes after
+       the clear.
+
 Where requests meet
 -------------------
 
@@ -422,7 +457,7 @@ seen only at readout, and the testbench compares the counts of each view.
    * - ``rst_n`` during traffic
      - The core domain is cleared, with every event in flight. A cut readout
        ends without ``rd_last``, and the clear zeroes both sets. The ring goes
-       on, and the status copies show 0 within 16 ``ring_clk`` cycles.
+       on, and the status fields read as 'Status reads' gives.
    * - ``rst_n`` during a configuration transfer
      - Every partition stays at reset values until the next update (DR-13).
    * - ``ring_rst_n`` during traffic
@@ -431,8 +466,7 @@ seen only at readout, and the testbench compares the counts of each view.
    * - ``ring_rst_n`` during a configuration transfer
      - The core keeps the old word or loads the whole new word (DR-14).
    * - Either reset during a status transfer
-     - The copy holds an old or a new word, or 0 after a ring reset, and is
-       refreshed within 16 ``ring_clk`` cycles.
+     - As 'Status reads' gives for the reset.
    * - Both resets together
      - Each acts as it does alone, and an update starts a transfer only
        when both rules allow it.

@@ -154,7 +154,8 @@ stage on ``clk``. A sample taken at edge n passes these stages.
    * - n+W+2
      - pending slot
      - keep bit looked up in the bin map per channel. A kept event sets its
-       slot and a discarded one increments the discarded-event counter.
+       slot. A discarded one is counted, and the discarded-event counter
+       shows it from edge n+W+4.
    * - n+W+3
      - strip FIFO
      - per strip, the lowest-segment pending event moves in if there is room,
@@ -708,31 +709,33 @@ ss, within 0.7 ns of skew. The top's tree builder works to a skew bound of
 0.35 ns, which leaves room in the 0.7 ns for the partitions' own spread and
 for routing. The layout runs give these figures.
 
-.. list-table:: Clock insertion delay, from the layout runs
+.. list-table:: Clock insertion delay, from the layout run of commit 8c84961
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - Measured
      - ss
      - ff
-     - Run
-   * - partition ``clk`` tree (5,357 flops), as built
-     - 1.78 to 1.81 ns, skew 35 ps
+     - Target
+   * - partition ``clk`` flops, after the tree
+     - 1.90 to 2.15 ns
      -
-     - 5fae690, ``make clock_tree-strip_group``
+     - ``make clock_tree-strip_group``
    * - partition ``clk`` flops, routed and extracted, 5% derates
-     - 1.70 to 1.92 ns
+     - 1.89 to 2.15 ns
      -
-     - 5fae690, ``make report-strip_group``
+     - ``make report-strip_group``
    * - every ``clk`` flop and SRAM clock pin of both levels, routed and
-       extracted
-     - 4.395 to 4.664 ns, spread 0.269 ns
-     - 1.614 to 1.733 ns, spread 0.119 ns
-     - 2dcec33, ``make layout-count_core``
-   * - the top's ``clk`` flops, mean
-     - 4.543 ns
-     - 1.683 ns
-     - 2dcec33, ``make layout-count_core``
+       extracted, without derates
+     - rising edge 4.614 to 4.874 ns (spread 0.260 ns), falling edge
+       4.430 to 4.818 ns (0.388 ns)
+     - rising edge 1.692 to 1.823 ns (0.131 ns), falling edge 1.684 to
+       1.802 ns (0.118 ns)
+     - ``make flat-timing``
+   * - the register nearest the mean, midway between early and late
+     - 4.81 ns
+     - 1.78 ns
+     - ``make handoff``
 
 The routed window lies within both caps. Flat timing (``make flat-timing``)
 reads the same window from both levels' netlists and parasitics.
@@ -745,9 +748,11 @@ top adds met4 straps outside the partitions and met5 straps over the whole die,
 which join the partitions' met4 pins and the SRAMs' met4 rings, and its supply
 pins are the met5 straps. The static IR drop may be 3% per rail. The two
 levels' drops add, so the top grid gets 2% and a partition's grid 1%. Each
-SRAM is taken at 4 mW over its Liberty power. The layout runs named here do
-not analyse the IR drop, and sign-off analyses it with the workload's
-activity. The floorplan note gives the straps' widths and pitches.
+SRAM is taken at 4 mW over its Liberty power. Sign-off analyses the static
+drop with the workload's activity, with the chip's feed at the west and east
+ends of the met5 straps and, in a partition, at the top's vias onto its met4
+pins. The floorplan note gives the straps' widths and pitches, and the
+integration notes the feed.
 
 Timing budgets
 --------------
@@ -756,10 +761,13 @@ Each path across a partition edge is split between the sending side, the top
 wire and the receiving side, leaving 0.4 ns of setup uncertainty in the
 13.333 ns period. A partition input gets the sending side plus the wire as
 input delay, and an output gets the wire plus the receiving side as output
-delay. The control inputs (``evt_ready``, ``run`` and the ``rst_n`` release)
-leave top flops, and their wire gets 0.4 ns more for the repeaters that the
-top inserts on it. The top's own port budgets are those of the requirements,
-section 4, listed in the interface description.
+delay. The control inputs (``evt_ready`` and ``run``) leave top flops, and
+their wire gets 0.4 ns more for the repeaters that the top inserts on it. The
+core reset release leaves the top's synchroniser over a buffered net that also
+reaches every top flop across the die. The top's own port budgets are those of
+the requirements, section 4, listed in the interface description. The note
+'Partition budgets' gives the reason for each partition budget and the check
+that holds the assembled top to them.
 
 .. list-table:: Partition budgets on clk in func (ns)
    :header-rows: 1
@@ -783,63 +791,77 @@ section 4, listed in the interface description.
      - 6.9
      - out 10.9
      - 0
-   * - ``evt_ready``, ``run``, ``rst_n`` release
+   * - ``evt_ready``, ``run``
      - 2.0
      - 4.4
      - 6.5
      - in 6.4
      - 0
+   * - ``rst_n`` release
+     - 2.0
+     - 6.4
+     - 4.5
+     - in 8.4
+     - in 1.0
    * - ``disc_hit``
      - 4.7
-     - 0.4
-     - 7.8
-     - in 5.1
+     - 2.0
+     - 6.2
+     - in 6.7
      - 0
 
 The ring and scan ports run on slow clocks. The ring ports take the top's
-20 ns on ``ring_clk`` in both modes. The scan ports, and in ``shift`` every
-other port, take a quarter of the 40 ns shift period, as the top does. The
-partition keeps the rest of the period, less the uncertainty.
+20 ns on ``ring_clk`` in both modes, and 10 ns more for the top's wire. In
+``shift`` the scan ports, and every other port, take a quarter of the 40 ns
+shift period outside the core, as at the top, and 15 ns more for the top's
+wire. The partition keeps the rest of the period, less the uncertainty. The
+``rst_n`` release keeps its minimum delay of 1.0 ns in ``shift``.
 
 .. list-table:: Partition budgets on the slow clocks (ns)
    :header-rows: 1
-   :widths: 40 22 12 12 14
+   :widths: 36 20 11 11 10 12
 
    * - Ports
      - Clock
      - Outside
+     - Wire
      - Inside
      - Delay
    * - ``ring_sdi``, ``ring_shift``, ``ring_upd``, ``ring_rst_n`` release,
        ``ring_sdo``
      - ``ring_clk``, 50
      - 20
-     - 29.6
-     - in 20, out 20
+     - 10
+     - 19.6
+     - in 30, out 30
    * - ``scan_in[0]``, ``scan_out[0]``
      - ``clk``, 40 in ``shift``
      - 10
-     - 29.6
-     - in 10, out 10
+     - 15
+     - 14.6
+     - in 25, out 25
    * - ``scan_in[1]``, ``scan_out[1]``
      - ``ring_clk``, 50
      - 10
-     - 39.6
-     - in 10, out 10
+     - 15
+     - 24.6
+     - in 25, out 25
    * - every other port, ``shift`` only
      - ``clk``, 40
      - 10
-     - 29.6
-     - in 10, out 10
+     - 15
+     - 14.6
+     - in 25, out 25
 
-The scan ports keep 10 ns in ``func`` too. At the top they get 4.0 ns in
+The scan ports keep 10 ns in ``func``. At the top they get 4.0 ns in
 ``func``, where the tester holds them still. That bound only keeps the paths
 constrained, since the partitions' timing views carry their scan input arcs
 with ``scan_en`` free.
 
 The boundary compare is the one-cycle path of the requirements, section 3.
-``disc_hit`` gives the top 0.4 ns for one input buffer, which takes 0.24 to
-0.26 ns at ss with derate (DR-11).
+``disc_hit`` gives the top 2.0 ns (DR-11) for an input buffer or, where the
+partition's hold needs it, a delay cell of up to 1.2 ns at ss, and for up to
+0.3 ns by which the top's reference register can follow the partition's.
 
 Hold is tight on the boundary compare (DR-5). Its shortest path at ff (clock
 to output and two port buffers) is about 0.4 ns, and two partitions on the
@@ -898,6 +920,75 @@ bank pipeline. ``make scan_shift-strip_group`` and ``make
 scan_shift-count_core`` shift a walking marker through every chain of the
 routed netlists and check each length against the chains traced in the
 stitched database.
+
+Verification
+------------
+
+The testbench drives the top's ports as the interface description gives them,
+and a cycle model of this specification predicts every readout word, the
+status fields and the configuration in force. Each run is one line of
+``tb/runs.txt``. Sign-off's bench check runs them all in the simulator, at the
+top and with the partition as ``u_sg0`` to ``u_sg3``, and its mutant check
+repeats them on each mutant.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - 20 full-load views compared word by word, lost counts, status read
+   * - ``throughput``
+     - four increments per cycle, ``rd_ready`` stalls
+   * - ``latency``
+     - event port to counter write in every bank, single-pulse cases
+   * - ``merge``
+     - masks, bin map, Compton flag, partition edges, window lengths, a
+       window-length change in traffic
+   * - ``queue``
+     - stalled lane, lost events and their counters
+   * - ``trigger``
+     - triggers during the clear, a drain and a readout, the view boundary
+   * - ``saturation``
+     - counter saturation, ring resets across a configuration transfer
+   * - ``reset_core``
+     - core reset in traffic, inputs after its release, core resets across a
+       transfer
+   * - ``reset_both``
+     - both resets from a random start, each reset in activity, both across a
+       transfer, status reads near counter changes and resets
+   * - ``channels``
+     - every channel masked, discarded at an odd and an even level, and
+       counted
+   * - ``shift_mode``
+     - ``shift`` clocks with the synchronisers bypassed, a ring shift from the
+       edge after each update
+
+The status reads of ``reset_both`` run under a stream of discarded events and
+check the rules of the interface description, section 'Status reads'. Two
+reads fall while the counters change. One read follows each reset: an update at
+edge 8 after ``ring_rst_n`` alone, at edge 8 after ``rst_n`` asserted inside
+``ring_rst_n``, and at edge 6 after ``rst_n`` alone.
+
+The held configuration word must stay stable until the acknowledge returns. In
+``func`` the core loads it at the third or fourth ``clk`` edge after the
+update. The simulator resolves every synchroniser at once, so it loads the word
+at the third edge, within 40 ns and before the next ``ring_clk`` edge, and a
+held word that followed the shift register would show at no port. The
+``shift_mode`` run gives ``clk`` its 40 ns period, where the core loads the
+word 80 to 120 ns after the update, and shifts the next image in from the
+``ring_clk`` edge after each update.
+
+With these runs the mutant check (``signoff run signoff/NAME.toml --only
+lock,design,bench,mutants``) catches 30 of 30 mutants and 20 of 20 in control
+logic at the partition, and 30 of 30 and 17 of 20 at the top. The three
+survivors at the top are partition registers that lose their reset: the
+capture code of ``u_sg3``, the configuration acknowledge of ``u_sg1`` and the
+status acknowledge of ``u_sg0``. Each loads its reset value at the first edge
+of its clock in reset, from an input that is itself held in reset, and no run
+tells that cycle apart at a port. The eleven runs took 12 to 20 s together in
+those checks.
 
 RTL freeze
 ----------

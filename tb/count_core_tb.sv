@@ -141,6 +141,15 @@ module count_core_tb;
       ring_core2 <= ring_core1;
     end
 
+  // Scan mode passes the reset ports through every synchroniser
+  logic core_released;
+  logic ring_released;
+  logic ring_core_released;
+
+  assign core_released = scan_mode ? rst_n : core_sync2;
+  assign ring_released = scan_mode ? ring_rst_n : ring_sync2;
+  assign ring_core_released = scan_mode ? rst_n : ring_core2;
+
   // Clock edges
   int edge_count = 0;
   real edge_time = 0.0;
@@ -167,7 +176,7 @@ module count_core_tb;
   always @(posedge clk) begin : edge_counter
     edge_count <= edge_count + 1;
     edge_time <= $realtime;
-    active_at_edge <= core_sync2 && rst_n;
+    active_at_edge <= core_released && rst_n;
     if (transfer_flag) begin
       apply_t item;
       transfer_flag = 0;
@@ -366,7 +375,7 @@ module count_core_tb;
     bit new_word;
     if (!judging)
       return;
-    if (!rst_n || !core_sync2) begin
+    if (!rst_n || !core_released) begin
       check("rd_valid low in reset", rd_valid === 1'b0, "rd_valid high while the core reset is asserted");
       if (readout_open || unexpected_readout)
         abort_readout("the core reset");
@@ -540,12 +549,12 @@ module count_core_tb;
       ring_known[PARTITIONS * NODE_BITS + i] = ring_status_check;
       ring_known[PARTITIONS * NODE_BITS + 16 + i] = ring_status_check;
     end
-    if (ring_core2)
+    if (ring_core_released)
       transfer_flag = 1;
   endfunction
 
   always @(posedge ring_clk) begin : ring_effect
-    if (ring_sync2 && ring_rst_n) begin
+    if (ring_released && ring_rst_n) begin
       if (ring_upd)
         ring_update_effect();
       else if (ring_shift) begin
@@ -618,6 +627,64 @@ module count_core_tb;
       ring_queue_shift(stream[j]);
   endfunction
 
+  // Status fields: lost and discarded of each partition, then dropped triggers and views
+  localparam int STATUS_FIELDS = 2 * PARTITIONS + 2;
+
+  typedef int status_t [STATUS_FIELDS];
+
+  function automatic void decode_status(output status_t seen);
+    for (int f = 0; f < STATUS_FIELDS; f++)
+      seen[f] = -1;
+    if (ring_reads.size() != RING_BITS)
+      return;
+    for (int f = 0; f < STATUS_FIELDS; f++)
+      seen[f] = 0;
+    for (int i = 0; i < 16; i++) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        seen[2 * p] |= int'(ring_reads[node_base(p) + LOST_LSB + i]) << i;
+        seen[2 * p + 1] |= int'(ring_reads[node_base(p) + DISCARDED_LSB + i]) << i;
+      end
+      seen[2 * PARTITIONS] |= int'(ring_reads[PARTITIONS * NODE_BITS + i]) << i;
+      seen[2 * PARTITIONS + 1] |= int'(ring_reads[PARTITIONS * NODE_BITS + 16 + i]) << i;
+    end
+  endfunction
+
+  function automatic void model_status(output status_t fields);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      fields[2 * p] = model.lost_counter[p];
+      fields[2 * p + 1] = model.discarded_counter[p];
+    end
+    fields[2 * PARTITIONS] = model.dropped_counter;
+    fields[2 * PARTITIONS + 1] = model.view_counter;
+  endfunction
+
+  function automatic string status_text(status_t fields);
+    string text = $sformatf("dropped %0d, views %0d, lost", fields[2 * PARTITIONS], fields[2 * PARTITIONS + 1]);
+    for (int p = 0; p < PARTITIONS; p++)
+      text = $sformatf("%s %0d", text, fields[2 * p]);
+    text = {text, ", discarded"};
+    for (int p = 0; p < PARTITIONS; p++)
+      text = $sformatf("%s %0d", text, fields[2 * p + 1]);
+    return text;
+  endfunction
+
+  // Model counts after each clk edge, with the edge's time
+  typedef struct {
+    real at;
+    status_t fields;
+  } status_sample_t;
+
+  status_sample_t status_history [$];
+
+  function automatic bit status_before(real t, bit inclusive, output status_t fields);
+    for (int i = status_history.size() - 1; i >= 0; i--)
+      if (status_history[i].at < t || (inclusive && status_history[i].at == t)) begin
+        fields = status_history[i].fields;
+        return 1;
+      end
+    return 0;
+  endfunction
+
   // Hand-computed expectations
   function automatic void expect_word(int readout_number, int channel, int level, int clean, int merged, string what);
     int unsigned word;
@@ -668,9 +735,10 @@ module count_core_tb;
     bit hot_done;
     bit stop_traffic;
     bit status_done;
+    bit status_recording;
 
     // Status fields decoded from the last ring read
-    int status_seen [2 * PARTITIONS + 2];
+    status_t status_seen;
 
     task ring_wait();
       while (ring_ops.size() != 0)
@@ -702,7 +770,7 @@ module count_core_tb;
       int failed_before = mismatched.exists("ring read-back bits") ? mismatched["ring read-back bits"] : 0;
       int bits_after;
       int failed_after;
-      int seen [2 * PARTITIONS + 2];
+      status_t seen;
       ring_wait();
       repeat (40)
         @(negedge ring_clk);
@@ -717,17 +785,7 @@ module count_core_tb;
       ring_queue_idle(14);
       ring_wait();
       ring_recording = 0;
-      for (int f = 0; f < 2 * PARTITIONS + 2; f++)
-        seen[f] = 0;
-      if (ring_reads.size() == RING_BITS)
-        for (int i = 0; i < 16; i++) begin
-          for (int p = 0; p < PARTITIONS; p++) begin
-            seen[2 * p] |= int'(ring_reads[node_base(p) + LOST_LSB + i]) << i;
-            seen[2 * p + 1] |= int'(ring_reads[node_base(p) + DISCARDED_LSB + i]) << i;
-          end
-          seen[2 * PARTITIONS] |= int'(ring_reads[PARTITIONS * NODE_BITS + i]) << i;
-          seen[2 * PARTITIONS + 1] |= int'(ring_reads[PARTITIONS * NODE_BITS + 16 + i]) << i;
-        end
+      decode_status(seen);
       bits_after = compared["ring read-back bits"];
       failed_after = mismatched["ring read-back bits"];
       $display("[edge %0d] ring status read (%s): dropped %0d, views %0d, lost %0d %0d %0d %0d, discarded %0d %0d %0d %0d (model: %0d, %0d, lost %0d %0d %0d %0d, discarded %0d %0d %0d %0d)",
@@ -1992,7 +2050,7 @@ module count_core_tb;
       config_word_t x [PARTITIONS];
       config_word_t z [PARTITIONS];
       int readout_number;
-      watchdog_ns = 2.0 * clk_half * 90000.0;
+      watchdog_ns = 2.0 * clk_half * 110000.0;
       require("readout words");
       require("readout start edge");
       require("rd_valid low in reset");
@@ -2000,6 +2058,10 @@ module count_core_tb;
       require("ring status read");
       require("reset cases");
       require("both resets during a transfer");
+      require("status read near a counter change");
+      require("status read after ring_rst_n");
+      require("status read after both resets");
+      require("status read after rst_n");
       for (int p = 0; p < PARTITIONS; p++) begin
         x[p] = image_x();
         z[p] = image_z();
@@ -2066,13 +2128,14 @@ module count_core_tb;
       discriminator_traffic();
       end_view(readout_number);
       ring_read_status("after the trials");
+      status_near_changes();
     endtask
 
     // Hit every local channel once in each partition, four samples apart
-    function void every_channel(int s);
+    function void every_channel(int s, int rotation = 0);
       for (int c = 0; c < LOCAL_CHANNELS; c++)
         for (int p = 0; p < PARTITIONS; p++)
-          add_hit(s + (WINDOW + 1) * c, LOCAL_CHANNELS * p + c, 1 + (c % LEVELS));
+          add_hit(s + (WINDOW + 1) * c, LOCAL_CHANNELS * p + c, 1 + ((c + rotation) % LEVELS));
     endfunction
 
     // Masks, keep bits and discard counts on every channel
@@ -2114,15 +2177,18 @@ module count_core_tb;
       end
       ring_write(words);
       $display("[edge %0d] clean events of levels 0 and 2 discarded by the bin map", current_edge);
+
+      // A second pass with the levels moved by one gives every channel an odd and an even level
       s = current_edge + 10;
       every_channel(s);
-      wait_until_edge(s + (WINDOW + 1) * LOCAL_CHANNELS + 20);
+      every_channel(s + (WINDOW + 1) * LOCAL_CHANNELS + 10, 1);
+      wait_until_edge(s + 2 * (WINDOW + 1) * LOCAL_CHANNELS + 30);
       end_view(readout_number);
-      check("directed expectations", view_total(readout_number) == CHANNELS / 2,
-            $sformatf("levels 0 and 2 discarded: %0d counts seen, expected %0d", view_total(readout_number), CHANNELS / 2));
+      check("directed expectations", view_total(readout_number) == CHANNELS,
+            $sformatf("levels 0 and 2 discarded: %0d counts seen, expected %0d", view_total(readout_number), CHANNELS));
       for (int p = 0; p < PARTITIONS; p++)
-        check("directed expectations", model.discarded_counter[p] == LOCAL_CHANNELS / 2,
-              $sformatf("partition %0d: model discarded %0d events, expected %0d", p, model.discarded_counter[p], LOCAL_CHANNELS / 2));
+        check("directed expectations", model.discarded_counter[p] == LOCAL_CHANNELS,
+              $sformatf("partition %0d: model discarded %0d events, expected %0d", p, model.discarded_counter[p], LOCAL_CHANNELS));
       ring_read_status("after half the channels were discarded");
 
       // Count every channel once with the default configuration
@@ -2145,6 +2211,277 @@ module count_core_tb;
             $sformatf("every channel once: %0d channels counted once, %0d not", single, silent));
     endtask
 
+    // Status reads close to counter changes and resets
+    task record_status();
+      status_history.delete();
+      while (status_recording) begin
+        status_sample_t sample;
+        @(cycle_done);
+        sample.at = edge_time;
+        model_status(sample.fields);
+        status_history.push_back(sample);
+      end
+    endtask
+
+    // One isolated clean level-0 hit per partition every four samples, which the
+    // discard image and the zero word both discard
+    task discard_stream();
+      int j = 0;
+      int n = current_edge + 4;
+      while (!stop_traffic) begin
+        wait_until_edge(n - 2);
+        if (stop_traffic)
+          break;
+        for (int p = 0; p < PARTITIONS; p++)
+          add_hit(n, place(p, j % LOCAL_STRIPS, (5 * j) % SEGMENTS), 1);
+        n += 4;
+        j++;
+      end
+    endtask
+
+    // Update at the end of the queued operations, then shift the fields out
+    task status_read_now(output real update_time, output status_t seen);
+      int marks = ring_marks;
+      ring_queue_update();
+      ring_queue_idle(2);
+      ring_wait();
+      update_time = ring_mark_time + ring_half;
+      if (ring_marks == marks)
+        fail("status read: the update did not go out");
+      ring_reads.delete();
+      ring_recording = 1;
+      ring_queue_image(ring_words);
+      ring_queue_idle(4);
+      ring_wait();
+      ring_recording = 0;
+      decode_status(seen);
+    endtask
+
+    function bit status_within(status_t seen, status_t low, status_t high);
+      for (int f = 0; f < STATUS_FIELDS; f++)
+        if (seen[f] < low[f] || seen[f] > high[f])
+          return 0;
+      return 1;
+    endfunction
+
+    // Ring edge number of an update, counted from a reset that rose at release_time
+    function int ring_edge_after(real release_time, real update_time);
+      int number = 0;
+      real next_edge = ring_start + 2.0 * ring_half * $ceil((release_time - ring_start) / (2.0 * ring_half));
+      if (next_edge <= release_time)
+        next_edge += 2.0 * ring_half;
+      while (next_edge <= update_time + 0.001) begin
+        number++;
+        next_edge += 2.0 * ring_half;
+      end
+      return number;
+    endfunction
+
+    task wait_ring(int cycles);
+      repeat (cycles)
+        @(negedge ring_clk);
+    endtask
+
+    task status_near_changes();
+      config_word_t discard_image [PARTITIONS];
+      status_t seen;
+      status_t low;
+      status_t high;
+      status_t held;
+      status_t at_update;
+      real update_time;
+      real fall_time;
+      real release_time;
+      int edge_number;
+      bit ok;
+      for (int p = 0; p < PARTITIONS; p++)
+        discard_image[p] = with_entry(default_config(), binmap_index(0, 0, 0), 0, 0);
+      ring_write(discard_image);
+      $display("[edge %0d] clean level-0 events discarded, discard stream of one event per partition every 4 cycles",
+               current_edge);
+      status_recording = 1;
+      stop_traffic = 0;
+      allow_unsettled = 1;
+      fork
+        record_status();
+        discard_stream();
+      join_none
+
+      // Reads while the counters change. The model counts a discard at the pending stage,
+      // and a counter that shows it later only widens the range allowed here.
+      for (int r = 0; r < 2; r++) begin
+        wait_ring(20 + 3 * r);
+        status_read_now(update_time, seen);
+        ok = status_before(update_time - 16.0 * 2.0 * ring_half, 1, low) &&
+             status_before(update_time - 3.0 * 2.0 * ring_half, 0, high);
+        check("status read near a counter change", ok && status_within(seen, low, high),
+              $sformatf("read %0d: %s, allowed from %s to %s", r, status_text(seen), status_text(low), status_text(high)));
+        $display("[edge %0d] status read %0d with the counters changing: %s (counts 3 ring_clk edges before the update: %s)",
+                 current_edge, r, status_text(seen), status_text(high));
+      end
+
+      // Ring reset with the counters steady, then changing
+      stop_traffic = 1;
+      wait_ring(24);
+      #(real'(random.below(1000)) * clk_half / 500.0);
+      ring_rst_n = 1'b0;
+      fall_time = $realtime;
+      stop_traffic = 0;
+      fork
+        discard_stream();
+      join_none
+      #(200.0);
+      @(negedge ring_clk);
+      #1;
+      ring_rst_n = 1'b1;
+      release_time = $realtime;
+
+      // Update at the eighth ring_clk edge after the release
+      ring_ops.delete();
+      ring_queue_idle(6);
+      status_read_now(update_time, seen);
+      edge_number = ring_edge_after(release_time, update_time);
+      begin
+        int later = 0;
+        real fourth_edge = fall_time;
+        foreach (status_history[i])
+          if (status_history[i].at > fall_time && later < 4) begin
+            later++;
+            fourth_edge = status_history[i].at;
+          end
+        ok = later == 4 && status_before(fall_time - 16.0 * 2.0 * ring_half, 1, low) &&
+             status_before(fourth_edge, 1, high);
+      end
+      if (!status_before(update_time, 1, at_update))
+        ok = 0;
+      check("status read after ring_rst_n", ok && edge_number == 8 && status_within(seen, low, high),
+            $sformatf("update at ring_clk edge %0d after the release: %s, allowed from %s to %s",
+                      edge_number, status_text(seen), status_text(low), status_text(high)));
+      $display("[edge %0d] ring_rst_n for %0.1f ns with the counters changing, update at ring_clk edge %0d: %s (counts four clk edges after the fall: %s, at the update: %s)",
+               current_edge, release_time - fall_time, edge_number, status_text(seen), status_text(high), status_text(at_update));
+
+      // The update sent the zero word, so restore the discard image shifted in by the read
+      ring_queue_update();
+      ring_queue_idle(16);
+      wait_applied();
+
+      // Core reset inside a ring reset
+      stop_traffic = 1;
+      wait_ring(24);
+      model_status(held);
+      #(real'(random.below(1000)) * clk_half / 500.0);
+      ring_rst_n = 1'b0;
+      #(100.0);
+      rst_n = 1'b0;
+      hit_schedule.delete();
+      trigger_schedule.delete();
+      #(200.0);
+      @(negedge ring_clk);
+      #1;
+      rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+      release_time = $realtime;
+
+      // Update at the eighth ring_clk edge after both rise
+      ring_ops.delete();
+      ring_queue_idle(6);
+      status_read_now(update_time, seen);
+      edge_number = ring_edge_after(release_time, update_time);
+      for (int f = 0; f < STATUS_FIELDS; f++)
+        low[f] = 0;
+      check("status read after both resets", edge_number == 8 && status_within(seen, low, low) &&
+            held[1] != 0 && held[2 * PARTITIONS + 1] != 0,
+            $sformatf("update at ring_clk edge %0d after the release: %s, before the resets %s", edge_number,
+                      status_text(seen), status_text(held)));
+      $display("[edge %0d] rst_n inside ring_rst_n, update at ring_clk edge %0d after both rise: %s (before the resets %s)",
+               current_edge, edge_number, status_text(seen), status_text(held));
+      wait_clear();
+      ring_queue_update();
+      ring_queue_idle(16);
+      wait_applied();
+
+      // Core reset alone, after new discards
+      stop_traffic = 0;
+      fork
+        discard_stream();
+      join_none
+      wait_ring(30);
+      stop_traffic = 1;
+      wait_ring(24);
+      model_status(held);
+      #(real'(random.below(1000)) * clk_half / 500.0);
+      rst_n = 1'b0;
+      hit_schedule.delete();
+      trigger_schedule.delete();
+      #(200.0);
+      @(negedge ring_clk);
+      #1;
+      rst_n = 1'b1;
+      release_time = $realtime;
+
+      // Update at the sixth ring_clk edge after the release
+      ring_ops.delete();
+      ring_queue_idle(4);
+      status_read_now(update_time, seen);
+      edge_number = ring_edge_after(release_time, update_time);
+      check("status read after rst_n", edge_number == 6 && status_within(seen, low, low) && held[1] != 0,
+            $sformatf("update at ring_clk edge %0d after the release: %s, before the reset %s", edge_number,
+                      status_text(seen), status_text(held)));
+      $display("[edge %0d] rst_n alone, update at ring_clk edge %0d after it rises: %s (before the reset %s)",
+               current_edge, edge_number, status_text(seen), status_text(held));
+      status_recording = 0;
+      allow_unsettled = 0;
+      wait_clear();
+      ring_queue_update();
+      ring_queue_idle(16);
+      wait_applied();
+    endtask
+
+    // Shift mode: 40 ns clk, reset synchronisers bypassed, and each update followed at
+    // once by the shifts of the next image
+    task test_shift_mode();
+      config_word_t x [PARTITIONS];
+      config_word_t z [PARTITIONS];
+      int readout_number;
+      int marks;
+      watchdog_ns = 2.0 * clk_half * 12000.0;
+      require("readout words");
+      require("readout start edge");
+      require("directed expectations");
+      require("ring read-back bits");
+      require("ring status read");
+      power_up(250.0);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        x[p] = image_x();
+        z[p] = image_z();
+      end
+      ring_queue_image(x);
+      for (int i = 0; i < 2; i++) begin
+        marks = ring_marks;
+        ring_queue_update();
+        ring_queue_image((i == 0) ? z : x);
+        wait (ring_marks != marks);
+        repeat (3)
+          @(cycle_done);
+        while (transfer_flag || applies.size() != 0)
+          @(cycle_done);
+        wait_edges(12);
+        $display("[edge %0d] image %s applied, the next image shifting in from the ring_clk edge after the update",
+                 current_edge, choose(i == 0, "X", "Z"));
+        discriminator_traffic();
+        end_view(readout_number);
+        for (int p = 0; p < PARTITIONS; p++) begin
+          int masked = (i == 0) ? 10 : 20;
+          expect_word(readout_number, place(p, masked / SEGMENTS, masked % SEGMENTS), 1, 0, 0,
+                      $sformatf("masked channel %0d in shift mode", masked));
+          expect_word(readout_number, place(p, 5, 0), (i == 0) ? 3 : 2, 1, 0,
+                      "clean level 0 in its mapped bin in shift mode");
+        end
+        ring_wait();
+      end
+      ring_read_status("in shift mode");
+    endtask
+
     task run_test();
       case (test_name)
         "workload": test_workload();
@@ -2157,6 +2494,7 @@ module count_core_tb;
         "reset_core": test_reset_core();
         "reset_both": test_reset_both();
         "channels": test_channels();
+        "shift_mode": test_shift_mode();
         default: fail($sformatf("unknown test '%s'", test_name));
       endcase
     endtask
@@ -2189,6 +2527,12 @@ module count_core_tb;
     if ($value$plusargs("period_ns=%f", period_ns))
       clk_half = period_ns / 2.0;
     void'($value$plusargs("test=%s", test_name));
+
+    // Shift mode runs clk at 25 MHz with scan_mode high
+    if (test_name == "shift_mode") begin
+      clk_half = 20.0;
+      scan_mode = 1'b1;
+    end
     void'($value$plusargs("seed=%d", seed));
     random = new(longint'(seed));
     model = new();
