@@ -62,9 +62,11 @@ report_checks -path_delay min -scene ff -format slack_only -digits 3
 report_checks -path_delay min -scene shift_ff -format slack_only -digits 3
 
 # Repair on the routed wires, then route the changed nets again
-# Slews keep a fifth of their limit in hand for the antenna diodes added below.
+# Slews keep 40% of their limit in hand for the antenna diodes added below and
+# the detailed routes. With 20% an SRAM address pin reached its 0.5 ns limit
+# at ss after routing.
 global_route -start_incremental
-repair_design -slew_margin 20
+repair_design -slew_margin 40
 repair_timing -setup
 set hold_margin 0.15
 repair_timing -hold -hold_margin $hold_margin

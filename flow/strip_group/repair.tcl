@@ -27,6 +27,13 @@ report_tns
 # Buffer the ports, so that each boundary wire of the top sees one known cell
 buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
 
+# Keep the port nets as buffered
+# Without this, setup repair of the reset's recovery paths rebuilt its tree
+# from the port and tied two flops' reset pins to the port net itself.
+foreach port [all_inputs -no_clocks] {
+    set_dont_touch [get_nets [get_name $port]]
+}
+
 # Repair slew and capacitance
 # The tree builder moves the clock gates into the tree, away from the logic
 # that drives their enables.
