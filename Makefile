@@ -383,6 +383,9 @@ $(TOP_MODELS): $(TOP_VIEWS)/count_core_%.lib: $(TOP_VIEWS)/count_core.inputs
 
 $(TOP_VIEWS)/count_core.lef: $(TOP_VIEWS)/count_core_ss_100C_1v60.lib
 
+# The LEF is written beside the slow model, so its copy waits for that model
+$(HANDOFF)/count_core.lef: $(TOP_VIEWS)/count_core_ss_100C_1v60.lib
+
 # The partition's final reports write its SPEF beside the netlist
 $(SG)/final_ss.spef $(SG)/final_ff.spef: $(SG)/reports/final_func_summary.rpt
 

@@ -167,12 +167,12 @@ that register's own clock arrival, with the 5% derates applied:
      - from the reference's early arrival, one period later
      - from the reference's late arrival
 
-In the assembled top of the rebuilt layout the ``clk`` reference of each copy
-sees the edge 4.455 to 4.465 ns (early) and 4.924 to 4.935 ns (late) after
-the top's ``clk`` pin at ss, and 1.717 to 1.722 ns and 1.897 to 1.904 ns at ff
-(run record 'Partition budgets and the top's model against flat timing').
-Early and late thus differ by 0.47 ns at ss, so a check of the budgets must
-take the same side as the timer.
+In the assembled top of the layout of commit 5d29a74 the ``clk`` reference of
+each copy sees the edge 4.546 to 4.576 ns (early) and 5.025 to 5.058 ns (late)
+after the top's ``clk`` pin at ss, and 1.755 to 1.765 ns and 1.940 to 1.951 ns
+at ff (run record 'Partition budgets and the top's model against flat
+timing'). Early and late thus differ by 0.48 ns at ss, so a check of the
+budgets must take the same side as the timer.
 
 Checking the budgets
 --------------------
@@ -214,12 +214,11 @@ maximum delays shrink and the minimum delays grow (a negative time loosens)::
 
     PORT_BUDGET_TIGHTEN="evt_valid 2.5 evt_data* 2.5" make budgets
 
-``make budgets`` passes in both modes on the layout rebuilt from the working
-tree after commit 8c84961 (run record 'Partition budgets and the top's model
-against flat timing'). The table gives the worst margin of each port group
-over all four copies.
+``make budgets`` passes in both modes on the layout of commit 5d29a74 (run
+record 'Partition budgets and the top's model against flat timing'). The table
+gives the worst margin of each port group over all four copies.
 
-.. list-table:: Margins of the rebuilt layout (ns)
+.. list-table:: Margins of the layout of commit 5d29a74 (ns)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -229,56 +228,61 @@ over all four copies.
      - ``shift`` setup
      - ``shift`` hold
    * - ``disc_hit``
-     - +1.557
-     - +0.054
-     - +14.557
-     - +0.054
+     - +0.734
+     - +0.049
+     - +13.734
+     - +0.049
    * - ``edge_*_in``
-     - +1.346
-     - +0.370
-     - +23.846
-     - +0.270
+     - +1.344
+     - +0.374
+     - +23.844
+     - +0.274
    * - ``edge_*_out``
-     - +3.872
+     - +3.876
      - +0.422
-     - +17.972
+     - +17.976
      - +0.422
    * - ``evt_valid``, ``evt_data``
-     - +1.103
-     - +0.352
-     - +15.203
-     - +0.352
+     - +0.584
+     - +0.423
+     - +14.684
+     - +0.423
    * - ``evt_ready``
-     - +4.113
-     - +0.322
-     - +22.713
-     - +0.322
+     - +4.013
+     - +0.264
+     - +22.613
+     - +0.264
    * - ``run``
-     - +3.533
-     - +0.449
-     - +22.133
-     - +0.449
+     - +3.988
+     - +0.335
+     - +22.587
+     - +0.335
    * - ``rst_n``
-     - +0.443
-     - +0.247
-     - +5.708
-     - +0.724
+     - +0.727
+     - +0.436
+     - +5.302
+     - +1.128
    * - ``ring_*``
-     - +6.469
-     - +0.227
-     - +5.638
-     - +0.227
+     - +5.804
+     - +0.187
+     - +5.515
+     - +0.187
    * - ``scan_*``
-     - +3.616
-     - +0.177
-     - +11.967
-     - +0.177
+     - +3.587
+     - +0.192
+     - +11.902
+     - +0.192
 
-The tightest budget is the release of the core reset in ``func``, which
-arrives at ``u_sg3`` 7.957 ns after the reference and keeps 0.443 ns of its
-8.4 ns. Its earliest arrival at ff lies 0.247 ns above the 1.0 ns minimum.
-The ``disc_hit`` hold margin is that of the top's input buffer alone, as the
-rebuilt top needed no delay cell on these inputs.
+The tightest budget is that of the event port in ``func``. The top's paths
+from ``evt_valid`` of ``u_sg0`` use 10.316 ns of its 10.9 ns output delay and
+leave 0.584 ns. The release of the core reset arrives at ``u_sg3`` 7.673 ns
+after the reference and keeps 0.727 ns of its 8.4 ns, and its earliest arrival
+at ff lies 0.436 ns above the 1.0 ns minimum. The top's hold repair left the
+input buffer alone on only 180 of the 1,536 ``disc_hit`` inputs. It made the
+input buffer a delay cell on 82 and added one or two buffers on the other
+1,274. The worst ``disc_hit`` setup margin is on one of the delay cells
+(``u_sg3/disc_hit[9]``, a ``dlygate4sd3_1``), and the worst hold margin on a
+pin with the input buffer alone.
 
 The top's timing model
 ----------------------

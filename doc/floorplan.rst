@@ -10,7 +10,7 @@ middle band with the crossbar and the bank pipelines, and the set B row. The
 readout leaves on the east edge, and the clock, trigger, ring and test ports
 enter on the west.
 
-The figures come from the layout run of commit 8c84961 (``make
+The figures come from the layout run of commit 5d29a74 (``make
 layout-strip_group layout-count_core``), whose partition budgets give the
 top's wires their share. The outlines, the stack, the macro placement and the
 grid are those of the earlier signed-off runs (commit b605ca0). The
@@ -90,17 +90,17 @@ of the planned 100 um.
      - Hold slack at ff, ``func``
    * - ``strip_group``
      - 50%
-     - +0.755 ns
-     - +0.126 ns
+     - +0.772 ns
+     - +0.127 ns
    * - ``count_core``
-     - 77%, macros included
-     - +0.570 ns
-     - +0.086 ns
+     - 78%, macros included
+     - +0.267 ns
+     - +0.087 ns
 
 The slacks are from the extracted final reports (``make report-strip_group``
 and ``make final_report-count_core``). The router reported no violations and
 no antenna violations at either level. The top's worst setup path ends at
-``din0`` of B2 and keeps its 0.570 ns beyond the 1.0 ns macro margin. Every SRAM
+``din0`` of A1 and keeps its 0.267 ns beyond the 1.0 ns macro margin. Every SRAM
 path figure rests on the macro's typical-only Liberty view, derated by 10%, and
 is an estimate (DR-7).
 
@@ -253,7 +253,7 @@ spacing on met3 to met5.
 
 Below the centre the tree builder balances the top's 2,298 ``clk`` flops and
 the 16 SRAM clock pins against the branch, counting each partition's internal
-delay from its timing view, with a skew bound of 0.35 ns. It built 310 buffers
+delay from its timing view, with a skew bound of 0.35 ns. It built 522 buffers
 over both clocks (``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``). ``ring_clk``
 has its own tree in each level.
 
@@ -284,92 +284,92 @@ timing of each stage.
      - Latency (cycles)
      - Event from
    * - A0
-     - 1,835
-     - 1,919
-     - 1,182
-     - 122
-     - 1,881
-     - 6,939
+     - 1,517
+     - 796
+     - 1,634
+     - 89
+     - 1,741
+     - 5,776
      - 5
      - ``u_sg0``
    * - A1
-     - 1,845
-     - 1,328
-     - 383
-     - 78
-     - 1,418
-     - 5,052
+     - 1,539
+     - 1,190
+     - 256
+     - 84
+     - 1,213
+     - 4,282
      - 5
      - ``u_sg3``
    * - A2
-     - 1,910
-     - 881
-     - 1,206
-     - 178
-     - 1,326
-     - 5,500
+     - 1,959
+     - 952
+     - 1,166
+     - 137
+     - 1,470
+     - 5,684
      - 5
      - ``u_sg2``
    * - A3
-     - 1,864
-     - 1,166
-     - 2,233
-     - 273
-     - 1,400
-     - 6,936
+     - 1,695
+     - 503
+     - 2,199
+     - 184
+     - 1,528
+     - 6,109
      - 5
      - ``u_sg1``
    * - B0
-     - 1,835
-     - 1,661
-     - 1,510
-     - 170
-     - 1,645
-     - 6,820
+     - 1,517
+     - 1,139
+     - 1,265
+     - 162
+     - 1,415
+     - 5,498
      - 5
      - ``u_sg1``
    * - B1
-     - 1,845
-     - 1,156
-     - 872
-     - 77
-     - 1,429
-     - 5,378
+     - 1,539
+     - 1,152
+     - 982
+     - 109
+     - 1,423
+     - 5,204
      - 5
      - ``u_sg0``
    * - B2
-     - 1,910
-     - 825
-     - 1,610
-     - 184
-     - 1,417
-     - 5,946
+     - 1,959
+     - 576
+     - 1,388
+     - 201
+     - 1,337
+     - 5,460
      - 5
      - ``u_sg3``
    * - B3
-     - 1,864
-     - 1,583
-     - 2,261
-     - 195
-     - 1,175
-     - 7,079
+     - 1,695
+     - 742
+     - 2,134
+     - 208
+     - 1,328
+     - 6,107
      - 5
      - ``u_sg2``
 
-Each length sums the routed lengths of the nets on the worst setup path at
-ss into that stage, every branch of those nets included, and the loop sums
-all five stages. The first column is shared by the two banks of a lane, which
-take their events from the same VOQs. Inside the partitions the event port
-has a wire of its own, which this table leaves out. The figures come from the
-routed top that was rebuilt from the working tree after commit 8c84961
-(``make bank-table``, which runs scripts/bank_table.tcl), and
-runs/bank_table.txt keeps its report. The latency is the one that the
-testbench's latency run measured in sign-off's bench check on the same
-working tree (``signoff run signoff/count_core.toml --only
-lock,design,bench``), whose RTL is that of commit 8c84961. That run sends the
-event of each bank from the partition in the last column. The longest loops
-are those of B3 (7.1 mm), A0 and A3 (6.9 mm each), and every bank writes 5
-cycles after the event port.
+Each length sums the routed lengths of the nets on the worst setup path at ss
+into that stage, every branch of those nets included, and the loop sums all
+five stages. The first column is shared by the two banks of a lane, which take
+their events from the same VOQs. Inside the partitions the event port has a
+wire of its own, which this table leaves out. The figures come from the routed
+top of commit 5d29a74 (``make bank-table``, which runs
+scripts/bank_table.tcl), and runs/bank_table.txt keeps its report. The latency
+is the one that the testbench's latency run measured in sign-off's bench check
+on the working tree after commit 8c84961 (``signoff run
+signoff/count_core.toml --only lock,design,bench``). Neither the RTL nor the
+testbench's latency run has changed since. That run sends the event of each
+bank from the partition in the last column. The longest loops are those of A3
+and B3 (6.1 mm each) and A0 (5.8 mm), and every bank writes 5 cycles after the
+event port.
 
 .. list-table:: Setup slack of each stage at ss, functional mode (ns)
    :header-rows: 1
@@ -382,62 +382,62 @@ cycles after the event port.
      - ``dout1`` to read register
      - Read register to ``din0``
    * - A0
-     - 5.150
-     - 4.346
-     - 9.065
-     - 4.080
-     - 3.942
+     - 5.455
+     - 4.744
+     - 8.501
+     - 4.053
+     - 3.606
    * - A1
-     - 4.684
-     - 4.191
-     - 10.205
-     - 4.170
-     - 4.242
+     - 4.890
+     - 4.236
+     - 10.265
+     - 3.897
+     - 3.565
    * - A2
-     - 5.606
-     - 4.485
-     - 9.217
-     - 4.135
-     - 3.779
+     - 5.665
+     - 5.470
+     - 9.112
+     - 3.889
+     - 3.574
    * - A3
-     - 5.874
-     - 5.183
-     - 8.352
-     - 4.123
-     - 3.654
+     - 5.595
+     - 6.423
+     - 6.763
+     - 4.128
+     - 3.632
    * - B0
-     - 5.150
-     - 5.684
-     - 9.053
-     - 3.999
-     - 4.021
+     - 5.455
+     - 4.637
+     - 8.602
+     - 4.113
+     - 3.676
    * - B1
-     - 4.684
-     - 4.635
-     - 9.869
-     - 4.119
-     - 3.426
+     - 4.890
+     - 4.605
+     - 9.776
+     - 4.043
+     - 4.115
    * - B2
-     - 5.606
-     - 4.583
-     - 8.964
-     - 4.029
-     - 3.696
+     - 5.665
+     - 5.438
+     - 8.817
+     - 4.051
+     - 4.737
    * - B3
-     - 5.874
-     - 5.185
-     - 8.026
-     - 4.076
-     - 4.323
+     - 5.595
+     - 5.781
+     - 8.300
+     - 4.111
+     - 3.848
 
 The stages that start or end at the SRAM keep their slack beyond the 1.0 ns
 macro margin, and these figures are estimates on the typical-only SRAM
-model. The request wires run up to 2.26 mm (B3), because the placer keeps the
-request registers near the crossbar, and keep at least 8.03 ns. The
-half-cycle read keeps at least 4.00 ns (B0), and the path from the read data
-register to ``din0`` at least 3.43 ns (B1). The tightest path of the loop is
+model. The request wires run up to 2.20 mm (A3), because the placer keeps the
+request registers near the crossbar, and keep at least 6.76 ns. The
+half-cycle read keeps at least 3.89 ns (A2), and the path from the read data
+register to ``din0`` at least 3.57 ns (A1). The tightest path of the loop is
 not in these columns. It runs from ``update_address`` through the forwarding
-compare and the increment to ``din0`` of B2 and keeps 0.570 ns, the top's
+compare and the increment to ``din0`` of A1 and keeps 0.267 ns, the top's
 worst setup path (run record 'Worst paths of the routed layout'). Note that
 the sums are longer than the distances between the registers, because they
 follow the routes and count every branch.

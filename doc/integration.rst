@@ -11,10 +11,11 @@ the east edge goes to the chip's serializer, and the clock, trigger, ring and
 test ports enter on the west edge. The interface description gives every
 port's function, and the floorplan note the layout inside the block.
 
-The figures in these notes come from the layout run of commit 8c84961
+The figures in these notes come from the layout run of commit 5d29a74
 (``make layout-strip_group layout-count_core handoff``), unless a figure names
-another run. Later commits changed no input of the layout, and the README
-names the commit of the release.
+another run. That run was made on the working tree before the commit, so
+``MANIFEST.tsv`` marks its files ``167a9f9-dirty``. Later commits changed no
+input of the layout, and the README names the commit of the release.
 
 Hand-off views
 --------------
@@ -59,7 +60,7 @@ flat-timing`` does. Timing by model reads ``count_core.lef`` and the
 constraints, so it holds no shift-mode arcs, and it leaves out exceptions
 given with ``-through`` or ``-to``. ``make port_model`` compares its arcs
 with flat timing for every port group at ss and ff, and the largest
-difference was 9 ps (run record 9). The model's setup and hold arcs carry the
+difference was 8 ps (run record 9). The model's setup and hold arcs carry the
 5% derates, and its clock-to-output arcs carry none. Time the chip with the
 same 5% cell and net derates, so that your timer derates the output arcs as
 the flat run does.
@@ -93,12 +94,12 @@ and each partition serves 8 strips.
    * - west
      - met3
      - ``rst_n``, ``view_trig``
-     - y 1,209 to 1,213
+     - y 1,209 to 1,211
    * - west
      - met3
      - ``ring_clk``, ``ring_rst_n``, ``ring_sdi``, ``ring_shift``,
        ``ring_upd``, ``ring_sdo``
-     - y 707 to 749
+     - y 707 to 746
    * - west
      - met3
      - ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
@@ -106,7 +107,7 @@ and each partition serves 8 strips.
    * - east
      - met3
      - ``rd_data[31:0]``, ``rd_valid``, ``rd_last``, ``rd_ready``
-     - y 1,243 to 1,379
+     - y 1,241 to 1,358
 
 The LEF gives each pin's exact shape. The west and east pins are placed by
 the layout run within these bands, so their order can change between runs.
@@ -157,21 +158,21 @@ own tree.
      - ss
      - ff
    * - every ``clk`` flop and SRAM clock pin, rising edge
-     - 4.614 to 4.874 ns
-     - 1.692 to 1.823 ns
+     - 4.633 to 4.949 ns
+     - 1.721 to 1.869 ns
    * - the same pins, falling edge
-     - 4.430 to 4.818 ns
-     - 1.684 to 1.802 ns
+     - 4.533 to 4.843 ns
+     - 1.694 to 1.853 ns
    * - every ``ring_clk`` flop
-     - 3.257 to 3.599 ns
-     - 1.237 to 1.312 ns
+     - 3.252 to 3.582 ns
+     - 1.250 to 1.309 ns
 
 The requirements cap the insertion delay at 6.0 ns and the skew at 0.7 ns.
 The front-end latches and the serializer hang on the same root as the core,
 and the port budgets count from the mean clock arrival at the core's
 registers, not from the ``clk`` pin. The hand-off constraints name the
 register whose arrival lies nearest that mean as the reference pin of every
-port delay. Its clock arrives 4.81 ns after the ``clk`` pin at ss and 1.78 ns
+port delay. Its clock arrives 4.81 ns after the ``clk`` pin at ss and 1.76 ns
 at ff (midway between the early and late arrivals with the 5% derates).
 Balance the branch of the front-end latches and of the serializer to these
 arrivals, because any offset between them and the core adds to or takes from
@@ -221,9 +222,12 @@ bypassed, and the resets are timed as ordinary inputs.
 ``make sdc_check-count_core`` times the routed block with the hand-off
 constraints and with the working ones, and fails when any endpoint's slack
 differs by more than 1 ps. A timer that chooses its reference register anew
-for each corner alone can read port-path slack up to 126 ps away from these
-constraints at ss, through clock reconvergence credit, so keep the reference
-pin that the files name.
+for each corner alone can read port-path slack far from these constraints.
+Timed at ss alone, the working constraints gave slack up to 308 ps away from
+the hand-off file (``scan_out[5]``, and 168 ps on the hold of the readout
+port), in a session of flow/common/handoff_sdc.tcl with ``SDC_CORNERS=ss``
+for each file, compared by scripts/compare_slack.py. Keep the reference pin
+that the files name.
 
 Reset sequence
 --------------

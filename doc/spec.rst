@@ -709,7 +709,7 @@ ss, within 0.7 ns of skew. The top's tree builder works to a skew bound of
 0.35 ns, which leaves room in the 0.7 ns for the partitions' own spread and
 for routing. The layout runs give these figures.
 
-.. list-table:: Clock insertion delay, from the layout run of commit 8c84961
+.. list-table:: Clock insertion delay, from the layout run of commit 5d29a74
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -722,19 +722,19 @@ for routing. The layout runs give these figures.
      -
      - ``make clock_tree-strip_group``
    * - partition ``clk`` flops, routed and extracted, 5% derates
-     - 1.89 to 2.15 ns
+     - 1.91 to 2.18 ns
      -
      - ``make report-strip_group``
    * - every ``clk`` flop and SRAM clock pin of both levels, routed and
        extracted, without derates
-     - rising edge 4.614 to 4.874 ns (spread 0.260 ns), falling edge
-       4.430 to 4.818 ns (0.388 ns)
-     - rising edge 1.692 to 1.823 ns (0.131 ns), falling edge 1.684 to
-       1.802 ns (0.118 ns)
+     - rising edge 4.633 to 4.949 ns (spread 0.316 ns), falling edge
+       4.533 to 4.843 ns (0.310 ns)
+     - rising edge 1.721 to 1.869 ns (0.148 ns), falling edge 1.694 to
+       1.853 ns (0.159 ns)
      - ``make flat-timing``
    * - the register nearest the mean, midway between early and late
      - 4.81 ns
-     - 1.78 ns
+     - 1.76 ns
      - ``make handoff``
 
 The routed window lies within both caps. Flat timing (``make flat-timing``)

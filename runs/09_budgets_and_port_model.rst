@@ -7,8 +7,10 @@ databases of runs 6 and 9 (partition 5fae690, top 2dcec33). The model check
 passed there, but the budget check failed on 9 pins in ``func`` and 1,566 in
 ``shift``. The partition's budgets were then given a share for the top's wire
 (commits 7f06119 and 8c84961), both levels were rebuilt from the working tree
-after commit 8c84961, and both checks passed on the rebuilt layout. Each
-check reads the routed netlists and the ss and ff parasitics of both levels.
+after commit 8c84961, and both checks passed on the rebuilt layout. Commit
+5d29a74 then fixed two electrical failures of that layout, and both checks
+pass on the final layout of that commit. Each check reads the routed netlists
+and the ss and ff parasitics of both levels.
 
 First run, on the signed-off layout
 -----------------------------------
@@ -282,7 +284,8 @@ session of the partition alone, with the constraints of each mode).
 After the rebuild
 -----------------
 
-Both checks ran on the rebuilt layout with the default four threads::
+Both checks ran on the layout rebuilt after commit 8c84961 with the default
+four threads::
 
     make budgets BUDGETS=build/refresh_work/budgets
     make port_model PORT_MODEL_OUT=build/refresh_work/port_model
@@ -295,11 +298,11 @@ The budget check took 14 s and the model check 7 s::
     port model: PASS, 12736 arcs within 0.05 ns
     port_model: PASS (7 s)
 
-Each copy's ``clk`` reference register is now
+Each copy's ``clk`` reference register was then
 ``g_strip[3].u_queue.slot_index[36]``, and its ``ring_clk`` reference
 ``u_ring_node.shift_word[155]``. A session of the partition alone with its
 functional constraints at ss took the same ``clk`` register and
-``u_ring_node.shift_word[158]`` for ``ring_clk``. The ``clk`` references see
+``u_ring_node.shift_word[158]`` for ``ring_clk``. The ``clk`` references saw
 the edge at 4.455 to 4.465 ns (early) and 4.924 to 4.935 ns (late) at ss, and
 at 1.717 to 1.722 ns and 1.897 to 1.904 ns at ff.
 
@@ -460,27 +463,273 @@ at 1.717 to 1.722 ns and 1.897 to 1.904 ns at ff.
      - 20
      - 0
 
-No pin exceeds its budget. The tightest is the release of the core reset in
-``func``, 0.443 ns below its 8.4 ns at ``u_sg3``, and the tightest hold is
-``disc_hit`` at +0.054 ns. The top holds ``disc_hit`` with one buffer per
-input and no delay cell. The boundary compare arrives 0.270 ns after the
+No pin exceeded its budget. The tightest was the release of the core reset
+in ``func``, 0.443 ns below its 8.4 ns at ``u_sg3``, and the tightest hold was
+``disc_hit`` at +0.054 ns. The top held ``disc_hit`` with one buffer per
+input and no delay cell. The boundary compare arrived 0.270 ns after the
 reference at ff, 0.37 ns later than the -0.1 ns that the receiving partition
 was repaired for. Flat timing of the rebuilt layout (``make flat-timing``)
-passes with +0.570 ns of setup and +0.106 ns of hold in ``func`` and
+passed with +0.570 ns of setup and +0.106 ns of hold in ``func`` and
 +14.265 ns and +0.106 ns in ``shift``.
+
+After commit 5d29a74
+--------------------
+
+The whole sign-off of the layout of commit 8c84961 then failed two electrical
+items, which commit 5d29a74 fixes. The partition failed ``port_buffers`` on
+``rst_n``, because setup repair of the reset's recovery paths had tied two
+flops' reset pins to the port net. At the top, ``addr0[3]`` of ``u_bank_b0``
+reached 0.528 ns of slew at ss against the 0.5 ns limit. The partition's input
+port nets are now kept as the port buffers left them, and the top's repair on
+the global routes keeps 40% of the slew limit in hand instead of 20%.
+
+Both levels were rebuilt from the working tree that became commit 5d29a74 (the
+hand-off manifest marks it ``167a9f9-dirty``), and the stage stamps match the
+committed flow, constraints and RTL. ``rst_n`` of the partition now drives one
+buffer, and removal from ``rst_n`` keeps 1.106 ns at ff in both modes (the
+same query as above). The flow's final reports of the top list no slew
+violation. Sign-off's own verdict on this layout was not available for this
+record.
+
+Both checks ran on three threads. Neither target depends on a stage stamp,
+as a dry run of each showed, so no layout was run again::
+
+    make THREADS=3 budgets BUDGETS=build/refresh2_work/budgets
+    make THREADS=3 port_model PORT_MODEL_OUT=build/refresh2_work/port_model
+
+The budget check took 17 s and the model check 7 s::
+
+    port budgets: func PASS
+    port budgets: shift PASS
+    budgets: PASS (17 s)
+    port model: PASS, 12736 arcs within 0.05 ns
+    port_model: PASS (7 s)
+
+Each copy's ``clk`` reference register is now
+``g_strip[3].u_queue.slot_valid[6]`` (``slot_valid[11]`` in ``u_sg2``), and
+its ``ring_clk`` reference ``u_ring_node.shift_word[158]``. The ``clk``
+references see the edge at 4.546 to 4.576 ns (early) and 5.025 to 5.058 ns
+(late) at ss, and at 1.755 to 1.765 ns and 1.940 to 1.951 ns at ff.
+
+.. list-table:: Layout of commit 5d29a74, setup at ss and hold at ff, worst pin of each group
+   :header-rows: 1
+   :widths: 16 7 12 19 10 16 10 10
+
+   * - Group
+     - Mode
+     - Setup budget, used
+     - Setup margin, pin
+     - Hold budget, used
+     - Hold margin, pin
+     - Pins
+     - Over
+   * - ``disc_hit``
+     - func
+     - 6.7, 5.966
+     - +0.734, ``u_sg3/disc_hit[9]``
+     - 0, 0.049
+     - +0.049, ``u_sg0/disc_hit[27]``
+     - 1,536
+     - 0
+   * - ``disc_hit``
+     - shift
+     - 25, 11.266
+     - +13.734
+     - 0, 0.049
+     - +0.049
+     - 1,536
+     - 0
+   * - ``edge_*_in``
+     - func
+     - 2.5, 1.156
+     - +1.344, ``u_sg2/edge_e_in[13]``
+     - -0.1, 0.274
+     - +0.374, ``u_sg3/edge_w_in[22]``
+     - 216
+     - 0
+   * - ``edge_*_in``
+     - shift
+     - 25, 1.156
+     - +23.844
+     - 0, 0.274
+     - +0.274
+     - 216
+     - 0
+   * - ``edge_*_out``
+     - func
+     - 10.9, 7.024
+     - +3.876, ``u_sg1/edge_e_out[32]``
+     - 0, 0.422
+     - +0.422, ``u_sg2/edge_w_out[4]``
+     - 216
+     - 0
+   * - ``edge_*_out``
+     - shift
+     - 25, 7.024
+     - +17.976
+     - 0, 0.422
+     - +0.422
+     - 216
+     - 0
+   * - ``evt_valid``, ``evt_data``
+     - func
+     - 10.9, 10.316
+     - +0.584, ``u_sg0/evt_valid``
+     - 0, 0.423
+     - +0.423, ``u_sg1/evt_data[2]``
+     - 44
+     - 0
+   * - ``evt_valid``, ``evt_data``
+     - shift
+     - 25, 10.316
+     - +14.684
+     - 0, 0.423
+     - +0.423
+     - 44
+     - 0
+   * - ``evt_ready``
+     - func
+     - 6.4, 2.387
+     - +4.013, ``u_sg0``
+     - 0, 0.264
+     - +0.264, ``u_sg1``
+     - 4
+     - 0
+   * - ``evt_ready``
+     - shift
+     - 25, 2.387
+     - +22.613
+     - 0, 0.264
+     - +0.264
+     - 4
+     - 0
+   * - ``run``
+     - func
+     - 6.4, 2.412
+     - +3.988, ``u_sg3``
+     - 0, 0.335
+     - +0.335, ``u_sg1``
+     - 4
+     - 0
+   * - ``run``
+     - shift
+     - 25, 2.412
+     - +22.587
+     - 0, 0.335
+     - +0.335
+     - 4
+     - 0
+   * - ``rst_n``
+     - func
+     - 8.4, 7.673
+     - +0.727, ``u_sg3``
+     - 1.0, 1.436
+     - +0.436, ``u_sg0``
+     - 4
+     - 0
+   * - ``rst_n``
+     - shift
+     - 25, 19.698
+     - +5.302, ``u_sg3``
+     - 1.0, 2.128
+     - +1.128, ``u_sg0``
+     - 4
+     - 0
+   * - ``ring_*``
+     - func
+     - 30, 24.196
+     - +5.804, ``u_sg3/ring_upd``
+     - 0, 0.187
+     - +0.187, ``u_sg0/ring_shift``
+     - 20
+     - 0
+   * - ``ring_*``
+     - shift
+     - 30, 24.485
+     - +5.515, ``u_sg2/ring_rst_n``
+     - 0, 0.187
+     - +0.187, ``u_sg0/ring_shift``
+     - 20
+     - 0
+   * - ``scan_*``
+     - func
+     - 10, 6.413
+     - +3.587, ``u_sg3/scan_out[0]``
+     - 0, 0.192
+     - +0.192, ``u_sg0/scan_in[0]``
+     - 16
+     - 0
+   * - ``scan_*``
+     - shift
+     - 25, 13.098
+     - +11.902, ``u_sg0/scan_en``
+     - 0, 0.192
+     - +0.192, ``u_sg0/scan_in[0]``
+     - 20
+     - 0
+
+No pin exceeds its budget. The tightest is the event port in ``func``, whose
+``evt_valid`` at ``u_sg0`` leaves 0.584 ns of its 10.9 ns, and then the
+release of the core reset, 0.727 ns below its 8.4 ns at ``u_sg3``. The
+``disc_hit`` setup margin fell to 0.734 ns at ``u_sg3/disc_hit[9]``, whose
+input buffer the top's hold repair made a ``dlygate4sd3_1``. The top now keeps
+the input buffer alone on 180 of the 1,536 ``disc_hit`` inputs, has a delay
+cell on 82 and one or two hold buffers on the others. The tightest hold is
+``disc_hit`` at +0.049 ns, on a pin with the input buffer alone. The boundary
+compare arrives 0.274 ns after the reference at ff. Flat timing (``make
+flat-timing``, whose reports in build/flat were written for this layout and
+were read, not run again) passes with +0.267 ns of setup and +0.117 ns of hold
+in ``func`` and +13.687 ns and +0.117 ns in ``shift``.
+
+.. list-table:: Before and after commit 5d29a74
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 8c84961
+     - 5d29a74
+   * - partition ``rst_n`` port net
+     - two flops' reset pins on it
+     - one buffer
+   * - top slew at ss, ``u_bank_b0`` ``addr0[3]``
+     - 0.528 ns, over the 0.5 ns limit
+     - no violation in the final reports
+   * - top setup and hold, final reports (ns)
+     - +0.570, +0.086
+     - +0.267, +0.087
+   * - partition setup and hold, final reports (ns)
+     - +0.755, +0.126
+     - +0.772, +0.127
+   * - flat timing, ``func`` setup and hold (ns)
+     - +0.570, +0.106
+     - +0.267, +0.117
+   * - flat timing, ``shift`` setup (ns)
+     - +14.265
+     - +13.687
+   * - tightest budget margin, ``func`` (ns)
+     - +0.443, ``rst_n``
+     - +0.584, ``evt_valid``
+   * - tightest hold margin (ns)
+     - +0.054, ``disc_hit``
+     - +0.049, ``disc_hit``
+   * - largest model difference
+     - 9 ps
+     - 8 ps
 
 The top's model against the flat run
 ------------------------------------
 
-The model check read the models that ``make handoff`` wrote for the rebuilt
-top (``build/handoff/count_core_ss_100C_1v60.lib`` and
+The model check read the models that ``make handoff`` wrote for the top of
+commit 5d29a74 (``build/handoff/count_core_ss_100C_1v60.lib`` and
 ``count_core_ff_n40C_1v95.lib``), 1,598 pins and 3,194 timing groups from
 each, and compared 12,736 arcs of 1,594 ports. Model and flat values are the
 worst of each group in ns, and the difference is the largest of any single
-arc. The largest is 9 ps, on the early output arc of ``scan_out[3]`` falling
-at ss.
+arc. The largest is 8 ps, on the early output arc of ``ring_sdo`` falling at
+ss. On the layout rebuilt after commit 8c84961 the same check compared the
+same arcs, and the largest difference was 9 ps, on the early output arc of
+``scan_out[3]`` falling at ss.
 
-.. list-table:: Model against flat run, rebuilt layout, tolerance 50 ps
+.. list-table:: Model against flat run, layout of commit 5d29a74, tolerance 50 ps
    :header-rows: 1
    :widths: 14 8 18 14 14 20 12
 
@@ -494,114 +743,114 @@ at ss.
    * - ``disc_hit``
      - ss
      - setup, hold
-     - -1.632, 3.843
-     - -1.630, 3.841
-     - 0.002
+     - -1.580, 3.792
+     - -1.577, 3.789
+     - 0.003
      - 1,536
    * - ``disc_hit``
      - ff
      - setup, hold
-     - -0.901, 1.549
-     - -0.900, 1.548
+     - -0.824, 1.531
+     - -0.824, 1.530
      - 0.001
      - 1,536
    * - ``view_trig``
      - ss
      - setup, hold
-     - -2.601, 3.835
-     - -2.601, 3.835
+     - -2.385, 3.281
+     - -2.385, 3.281
      - 0.000
      - 1
    * - ``view_trig``
      - ff
      - setup, hold
-     - -1.064, 1.476
-     - -1.064, 1.476
+     - -0.997, 1.299
+     - -0.997, 1.299
      - 0.000
      - 1
    * - ``rd_ready``
      - ss
      - setup, hold
-     - -0.329, 3.476
-     - -0.329, 3.476
+     - 0.484, 3.465
+     - 0.484, 3.465
      - 0.000
      - 1
    * - ``rd_ready``
      - ff
      - setup, hold
-     - -0.303, 1.325
-     - -0.303, 1.325
+     - -0.116, 1.319
+     - -0.116, 1.319
      - 0.000
      - 1
    * - ``rd_data``, ``rd_valid``, ``rd_last``
      - ss
      - late, early output
-     - 7.349, 6.207
-     - 7.346, 6.209
-     - 0.006
+     - 7.542, 6.071
+     - 7.541, 6.073
+     - 0.004
      - 34
    * - ``rd_data``, ``rd_valid``, ``rd_last``
      - ff
      - late, early output
-     - 2.645, 2.262
-     - 2.643, 2.262
+     - 2.716, 2.228
+     - 2.716, 2.228
      - 0.002
      - 34
    * - ``ring_sdi``, ``ring_shift``, ``ring_upd``
      - ss
      - setup, hold
-     - 6.310, 2.469
-     - 6.313, 2.469
+     - 6.706, 2.405
+     - 6.709, 2.405
      - 0.002
      - 3
    * - ``ring_sdi``, ``ring_shift``, ``ring_upd``
      - ff
      - setup, hold
-     - 1.901, 0.971
-     - 1.901, 0.971
+     - 2.032, 0.937
+     - 2.033, 0.937
      - 0.001
      - 3
    * - ``ring_sdo``
      - ss
      - late, early output
-     - 7.571, 7.552
-     - 7.564, 7.558
-     - 0.007
+     - 7.652, 7.475
+     - 7.648, 7.478
+     - 0.008
      - 1
    * - ``ring_sdo``
      - ff
      - late, early output
-     - 2.710, 2.676
-     - 2.709, 2.677
+     - 2.707, 2.682
+     - 2.703, 2.683
      - 0.003
      - 1
    * - ``scan_in``
      - ss
      - setup, hold
-     - -1.119, 3.736
-     - -1.117, 3.736
-     - 0.002
+     - -1.263, 3.555
+     - -1.261, 3.555
+     - 0.003
      - 8
    * - ``scan_in``
      - ff
      - setup, hold
-     - -0.608, 1.425
-     - -0.608, 1.425
+     - -0.551, 1.433
+     - -0.551, 1.432
      - 0.001
      - 8
    * - ``scan_out``
      - ss
      - late, early output
-     - 8.314, 6.076
-     - 8.312, 6.077
-     - 0.009
+     - 8.647, 6.178
+     - 8.642, 6.179
+     - 0.007
      - 8
    * - ``scan_out``
      - ff
      - late, early output
-     - 3.016, 2.211
-     - 3.015, 2.211
-     - 0.004
+     - 3.138, 2.246
+     - 3.137, 2.246
+     - 0.003
      - 8
 
 The first run of the model check, on the signed-off layout, compared every
@@ -628,16 +877,23 @@ port by 2.5 ns then failed it::
     PORT_BUDGET_TIGHTEN="ring_shift -4.0 ring_upd -4.0 ring_sdo -2.0 evt_valid 2.5 evt_data* 2.5" make THREADS=2 budget_steps-func ...
     port budgets: func FAIL: evt_valid/evt_data setup -0.119 ns at u_sg0/evt_valid; evt_valid/evt_data hold -2.181 ns at u_sg1/evt_data[3]
 
-On the rebuilt layout, tightening ``rst_n`` by 0.5 ns failed the functional
-check on both sides of the reset budget::
+On the layout rebuilt after commit 8c84961, tightening ``rst_n`` by 0.5 ns
+failed the functional check on both sides of the reset budget::
 
     PORT_BUDGET_TIGHTEN="rst_n 0.5" make budget_steps-func BUDGETS=build/refresh_work/budgets_tight
     port budgets: func FAIL: rst_n setup -0.057 ns at u_sg3/rst_n; rst_n hold -0.253 ns at u_sg1/rst_n
 
+On the layout of commit 5d29a74, tightening ``rst_n`` by 0.8 ns failed it in
+the same way::
+
+    PORT_BUDGET_TIGHTEN="rst_n 0.8" make THREADS=3 budget_steps-func BUDGETS=build/refresh2_work/budgets_tight
+    port budgets: func FAIL: rst_n setup -0.073 ns at u_sg3/rst_n; rst_n hold -0.364 ns at u_sg0/rst_n
+
 A copy of the ss model with the ``view_trig`` setup arc raised by 0.3 ns (its
 rising table, every entry) failed the model check on that one arc, and a copy
 with one unreadable line failed in the parser. Both copies were made from the
-signed-off top's model first, and again from the rebuilt top's, which gave::
+signed-off top's model first, and again from the rebuilt top's of commit
+8c84961, which gave::
 
     port model: failure view_trig ss setup rise: model -2.870, flat -3.170
     port model: FAIL, 1 arcs over the tolerance of 0.05 ns or unmatched
@@ -662,5 +918,7 @@ Not checked
 * The trial top that used 7.7 ns on the reset release and the intermediate
   partition that missed removal by 0.113 ns are not kept, so those figures
   were not measured again.
-* No sign-off slack check was run on the rebuilt layout for this record.
-  Its figures are those of the flow's final reports and of these checks.
+* No sign-off slack check was run on the layouts of commits 8c84961 and
+  5d29a74 for this record. Their figures are those of the flow's final
+  reports and of these checks. The broken model copies were not made again
+  from the model of commit 5d29a74.

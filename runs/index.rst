@@ -102,10 +102,41 @@ did not reach that figure. The record of each run gives the cause and fix.
      - 0
      - 0
      - 149,270 um2 of cells, 77.4% with macros
+   * - 10
+     - both levels, 8c84961
+     - routed, partition budgets with the top's share, sign-off FAIL
+       (electrical at both levels)
+     - +0.570
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 4,498,595 um2 with macros, 77%
+   * - 11
+     - count_core ECO test, tightened margins
+     - ECO routed, sign-off of the ECO'd copy
+     - +0.229
+     - 0
+     - +0.013
+     - \-
+     - 0
+     - 1,112 cells added
+   * - 12
+     - both levels, 5d29a74
+     - routed, whole sign-off PASS at both levels
+     - +0.267
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - partition 50%, top 78% with macros
 
-Pictures: count_core_final.png (``make image-count_core``, drawn at 800 px for the
+Run 11 times the ECO'd copy under the tightened constraints. Run 12's slacks
+are the top's final reports; the partition's are +0.772 ns and +0.127 ns.
+
+Pictures: count_core_final.png (``make image-count_core TOP_IMAGE_WIDTH=800``, for the
 README) and strip_group_final.png (``make image-strip_group``), both of the
-final databases of run 9 and run 6.
+final databases of run 12.
 
 Records:
 
@@ -116,3 +147,7 @@ Records:
 - 05_signoff_layout_checks.rst: first sign-off runs and the partition's pass
 - 06_top_signoff_and_checks.rst: the top's pass and the project's own checks
 - 07_clean_signoff.rst: the whole sign-off from a clean clone
+- 08_supply_feed.rst: supply feed at the strap ends and the static IR drop of both levels
+- 09_budgets_and_port_model.rst: partition budgets and the top's model against flat timing
+- 10_worst_paths.rst: worst paths and SRAM margins of the routed layout, and a 10% faster clock
+- 11_top_eco.rst: the ECO stage on a tightened copy of the top

@@ -4,34 +4,34 @@ count_core,bench_incr_latency_max,5
 count_core,bench_incr_per_cycle,4
 count_core,bench_lost_counts,0
 count_core,bench_readout_cycles,1536
-count_core,cell_area_um2,149269
+count_core,cell_area_um2,158710
 count_core,core_area_um2,5.81385e+06
 count_core,die_area_um2,5.95809e+06
 count_core,excepted_endpoints,1656
 count_core,exceptions,11
-count_core,hold_slack_ns,0.113527
+count_core,hold_slack_ns,0.104743
 count_core,max_delays_ns,149.332
 count_core,period_ns,13.333
-count_core,power_mw,179.949
-count_core,setup_slack_ns,0.92623
-count_core,synth_cells,7356
+count_core,power_mw,180.395
+count_core,setup_slack_ns,0.441293
+count_core,synth_cells,7444
 count_core,timed_endpoints,17037
-count_core,wire_length_um,1.24115e+06
+count_core,wire_length_um,1.22483e+06
 strip_group,bench_full_load_views,20
 strip_group,bench_incr_latency_max,5
 strip_group,bench_incr_per_cycle,4
 strip_group,bench_lost_counts,0
 strip_group,bench_readout_cycles,1536
-strip_group,cell_area_um2,240128
+strip_group,cell_area_um2,241185
 strip_group,core_area_um2,497322
 strip_group,die_area_um2,512922
 strip_group,excepted_endpoints,1610
 strip_group,exceptions,6
-strip_group,hold_slack_ns,0.12297
+strip_group,hold_slack_ns,0.107432
 strip_group,max_delays_ns,53.333
 strip_group,period_ns,13.333
-strip_group,power_mw,24.4203
-strip_group,setup_slack_ns,0.413836
-strip_group,synth_cells,16556
+strip_group,power_mw,24.5493
+strip_group,setup_slack_ns,0.878815
+strip_group,synth_cells,16551
 strip_group,timed_endpoints,31124
-strip_group,wire_length_um,830796
+strip_group,wire_length_um,835267

@@ -70,8 +70,9 @@ check-count_core: $(TOP_BUILD)/placed.odb
 	TOP_CHECK_DB=$(TOP_BUILD)/placed.odb $(call layout,$(TOP_FLOW)/check_floorplan.tcl,$(TOP_BUILD)/logs/check_floorplan.log)
 
 # Layout pictures of the placed and the final top
+TOP_IMAGE_WIDTH ?= 1600
 $(TOP_BUILD)/count_core_%.png: $(TOP_BUILD)/%.def $(TOP_FLOW)/image.tcl
-	IMAGE_STAGE=$* IMAGE_WIDTH=1600 $(TOP_IMAGE_TOOL) $(TOP_FLOW)/image.tcl 2>&1 | tee $(TOP_BUILD)/logs/image_$*.log
+	IMAGE_STAGE=$* IMAGE_WIDTH=$(TOP_IMAGE_WIDTH) $(TOP_IMAGE_TOOL) $(TOP_FLOW)/image.tcl 2>&1 | tee $(TOP_BUILD)/logs/image_$*.log
 
 # Layout stages after placement
 # Each reads the database of the stage before it and writes its own, and runs
