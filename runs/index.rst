@@ -151,3 +151,4 @@ Records:
 - 09_budgets_and_port_model.rst: partition budgets and the top's model against flat timing
 - 10_worst_paths.rst: worst paths and SRAM margins of the routed layout, and a 10% faster clock
 - 11_top_eco.rst: the ECO stage on a tightened copy of the top
+- 12_release.rst: the release run of both levels from a clean clone
