@@ -35,6 +35,16 @@ SRAM_LIB_KIT := $(SRAM_DIR)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
 SRAM_LIB := $(BUILD)/kit/$(SRAM_NAME)_TT_1p8V_25C.lib
 export TECH_LEF CELL_LEF LIB_SLOW LIB_TYPICAL LIB_FAST SETRC SRAM_LEF SRAM_LIB
 
+# Speed grades: the functional clock period of each, in ns
+# The layout is built for the faster grade and signed off at both. A check run
+# for one grade is given FUNC_PERIOD on its command line, which the constraints
+# read.
+GRADE_PERIOD_75mhz := 13.333
+GRADE_PERIOD_82mhz := 12.121
+GRADES := 75mhz 82mhz
+FUNC_PERIOD ?= $(GRADE_PERIOD_82mhz)
+export FUNC_PERIOD
+
 # Levels and their constraints
 LEVELS := strip_group count_core
 MODES := func shift flow

@@ -1,7 +1,16 @@
 # Counting core constraints
 
 # Core clock
-set clk_period [dict get {func 13.333 flow 13.333 shift 40.0} $mode]
+# The speed grade sets the functional period: 12.121 ns at 82.5 MHz, for which
+# the layout is built, or 13.333 ns at 75 MHz. Sign-off sets func_period for
+# each grade, and the make files pass FUNC_PERIOD to the other tools.
+if {![info exists func_period]} {
+    set func_period [expr {[info exists ::env(FUNC_PERIOD)] ? $::env(FUNC_PERIOD) : 12.121}]
+}
+if {$func_period ni {12.121 13.333}} {
+    error "no speed grade with a period of $func_period ns"
+}
+set clk_period [dict get [list func $func_period flow $func_period shift 40.0] $mode]
 create_clock -name clk -period $clk_period [get_ports clk]
 
 # Ring clock
@@ -133,7 +142,9 @@ if {$mode eq "shift"} {
 # Exception: paths into and out of the SRAMs keep 1.0 ns of setup slack beyond the
 # uncertainty and the 10% derate, because the macro's only view is typical. Paths
 # into its inputs get one period less 1.0 ns. dout1 is valid after the falling
-# edge, so the read path from it gets half a period less 1.0 ns.
+# edge, so the read path from it to the read data registers gets half a period
+# less 1.0 ns. The bound names those registers, because an antenna diode on a
+# dout1 wire would otherwise end a path with no capture clock.
 set sram_cells [get_cells -hierarchical -filter "ref_name == $sram_name"]
 set sram_inputs {}
 foreach pin [get_pins -of_objects $sram_cells -filter "direction == input"] {
@@ -148,7 +159,7 @@ foreach pin [get_pins -of_objects $sram_cells -filter "direction == output"] {
     }
 }
 set_max_delay [expr {$clk_period - 1.0}] -to $sram_inputs
-set_max_delay [expr {$clk_period / 2 - 1.0}] -through $sram_reads
+set_max_delay [expr {$clk_period / 2 - 1.0}] -through $sram_reads -to [all_registers -data_pins]
 
 # Clock domain crossings
 # Exception: paths between clk and ring_clk pass only through two-flop

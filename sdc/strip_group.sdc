@@ -1,7 +1,16 @@
 # Strip group constraints
 
 # Core clock
-set clk_period [dict get {func 13.333 flow 13.333 shift 40.0} $mode]
+# The speed grade sets the functional period: 12.121 ns at 82.5 MHz, for which
+# the layout is built, or 13.333 ns at 75 MHz. Sign-off sets func_period for
+# each grade, and the make files pass FUNC_PERIOD to the other tools.
+if {![info exists func_period]} {
+    set func_period [expr {[info exists ::env(FUNC_PERIOD)] ? $::env(FUNC_PERIOD) : 12.121}]
+}
+if {$func_period ni {12.121 13.333}} {
+    error "no speed grade with a period of $func_period ns"
+}
+set clk_period [dict get [list func $func_period flow $func_period shift 40.0] $mode]
 create_clock -name clk -period $clk_period [get_ports clk]
 
 # Ring clock
@@ -93,16 +102,23 @@ if {$mode eq "shift"} {
     set_input_delay {*}$core -max 2.5 $edge_inputs
     set_input_delay {*}$core -min -0.1 $edge_inputs
 
-    # Boundary compare, outputs: 0.5 ns of top wire and 10.4 ns in the neighbour,
-    # which leaves 2.0 ns here after the setup uncertainty
+    # Budgets that follow the speed grade: the sending side keeps 2.0 ns at
+    # either period, and the reset release keeps the top's synchroniser and net
+    set grade_budget [dict get {
+        13.333 {edge_out 10.9 event_out 10.9 reset_in 8.4}
+        12.121 {edge_out 9.7 event_out 9.7 reset_in 8.0}
+    } $func_period]
+
+    # Boundary compare, outputs: 0.5 ns of top wire and the rest in the
+    # neighbour, which leaves 2.0 ns here after the setup uncertainty
     set edge_outputs [get_ports {edge_w_out* edge_e_out*}]
-    set_output_delay {*}$core -max 10.9 $edge_outputs
+    set_output_delay {*}$core -max [dict get $grade_budget edge_out] $edge_outputs
     set_output_delay {*}$core -min 0.0 $edge_outputs
 
-    # Event port: 4.0 ns of top wire and 6.9 ns to the queue head, which leaves
-    # 2.0 ns here after the setup uncertainty
+    # Event port: 4.0 ns of top wire and the rest to the queue head, which
+    # leaves 2.0 ns here after the setup uncertainty
     set event_outputs [get_ports {evt_valid evt_data*}]
-    set_output_delay {*}$core -max 10.9 $event_outputs
+    set_output_delay {*}$core -max [dict get $grade_budget event_out] $event_outputs
     set_output_delay {*}$core -min 0.0 $event_outputs
 
     # Controls from top flops: 2.0 ns in the top and 4.0 ns of top wire, with
@@ -114,11 +130,11 @@ if {$mode eq "shift"} {
     set_input_delay {*}$core -max 6.4 $control_inputs
     set_input_delay {*}$core -min 0.0 $control_inputs
 
-    # Core reset release: 2.0 ns in the top's synchroniser and 6.4 ns for the
-    # buffered net that also reaches every top flop across the die. Its earliest
-    # arrival at ff lies over 2 ns after the clock, so a minimum of 1.0 ns spares
-    # the partition a hold delay on the pin.
-    set_input_delay {*}$core -max 8.4 [get_ports rst_n]
+    # Core reset release: 2.0 ns in the top's synchroniser and the buffered net
+    # that also reaches every top flop across the die (6.4 ns at 75 MHz, 6.0 ns
+    # at 82.5 MHz). Its earliest arrival at ff lies over 2 ns after the clock, so
+    # a minimum of 1.0 ns spares the partition a hold delay on the pin.
+    set_input_delay {*}$core -max [dict get $grade_budget reset_in] [get_ports rst_n]
     set_input_delay {*}$core -min 1.0 [get_ports rst_n]
 }
 
