@@ -508,7 +508,8 @@ proc clear {from to} {
 # Find where a buffer may stand on the way from origin to target: the planned
 # point, if it is off the macros and reached round them, or else the point
 # nearest to target among the macros' corners and the edges of the macro
-# under the planned point, 2 um outside them
+# under the planned point, 2 um outside them. A candidate must come nearer the
+# target or see it round the macros.
 proc waypoint {point origin target} {
   global macro_boxes core dbu
   lassign $point x y
@@ -533,6 +534,9 @@ proc waypoint {point origin target} {
     if {$candidate_x < [$core xMin] || $candidate_x > [$core xMax] \
       || $candidate_y < [$core yMin] || $candidate_y > [$core yMax] \
       || [on_macro $candidate_x $candidate_y $candidate_x $candidate_y] || ![clear $origin $candidate]} {
+      continue
+    }
+    if {[distance $candidate $target] >= [distance $origin $target] && ![clear $candidate $target]} {
       continue
     }
     set key [distance $candidate $target]
@@ -592,9 +596,11 @@ proc fan_out {pins origin} {
       lassign $target target_x target_y
       set location [list [expr {$x + ($target_x - $x) * $reach / $length}] [expr {$y + ($target_y - $y) * $reach / $length}]]
     }
+    # A column flush with the core edge can only be passed on its channel
+    # side, whose corner may lie farther from the target than the origin does
     set location [waypoint $location $origin $target]
-    if {$location eq "" || ($length > 0 && [distance $location $target] >= $length)} {
-      puts "scan: ERROR no way toward [llength $group] scan_mode loads at [lmap value $target {expr {$value / $dbu}}] um"
+    if {$location eq "" || ($length > 0 && [distance $location $target] >= $length && ![clear $location $target])} {
+      puts "scan: ERROR no way from [lmap value $origin {expr {$value / $dbu}}] toward [llength $group] scan_mode loads at [lmap value $target {expr {$value / $dbu}}] um"
       exit 1
     }
     set sta_pins [lmap pin $group {get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]}]
