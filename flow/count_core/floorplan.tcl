@@ -213,6 +213,116 @@ foreach y [list $y_a $y_b] {
 }
 puts "Added soft blockages over [llength [$block getBlockages]] SRAM channels"
 
+# Keep each bank's update stage beside its write port
+# The update stage (update_*, the forwarding registers, and the compare, select
+# and increment that feed din0) sits in a region under set A's write port in
+# the south channel and over set B's in the north strip. The request and read
+# data registers stay free, so that they stay by addr1 and dout1 on the middle
+# band's side, because the half-cycle read from dout1 has no room for a wire
+# around the macro. The write port's pins lie on the macro's far long edge
+# (addr0[1:0], wmask0, din0) and the lower end of its west edge (addr0[8:2],
+# csb0, web0), so the region runs from the west edge to past the last din0 pin.
+proc sequential {inst} {
+  foreach name {CLK CLK_N GATE GATE_N} {
+    if {[[$inst getMaster] findMTerm $name] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc write_port_cone {sram} {
+  set members {}
+  set pending {}
+  foreach iterm [$sram getITerms] {
+    if {[regexp {^(din0|wmask0|addr0|csb0|web0)} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend pending [$iterm getNet]
+    }
+  }
+  set seen {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[[$inst getMaster] getType] ne "CORE" || [sequential $inst]
+          || [string match *conb* [[$inst getMaster] getName]]} {
+        continue
+      }
+      dict set members [$inst getName] $inst
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend pending [$input getNet]
+        }
+      }
+    }
+  }
+  return [dict values $members]
+}
+
+# Members fill about 40% of their region, so that the repair buffers of the
+# stage and the clock tree's leaves find room beside them
+set region_density 0.4
+set region_gap [expr {2 * $row_height}]
+set south_channel_top $y_a
+set south_channel_bottom [expr {$y_partition + $partition_height}]
+set north_strip_bottom [expr {$y_b + $sram_height}]
+foreach sram [concat $set_a $set_b] {
+  set bank [lindex [split [$sram getName] .] 0]
+  set members [write_port_cone $sram]
+  foreach inst [$block getInsts] {
+    if {[regexp "^[string map {. \\.} $bank]\\.(update_|forward_)" [$inst getName]]} {
+      lappend members $inst
+    }
+  }
+  set area 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  }
+
+  # Take the region's width from the pins on the long edge
+  set pin_right 0
+  foreach iterm [$sram getITerms] {
+    if {[string match din0* [[$iterm getMTerm] getName]]} {
+      set pin_right [expr {max($pin_right, [[$iterm getBBox] xMax])}]
+    }
+  }
+  set x0 [expr {[[$sram getBBox] xMin] / double($dbu)}]
+  set x1 [expr {$pin_right / double($dbu) + 20.0}]
+  set height [snap_up [expr {$area / $region_density / ($x1 - $x0)}] $row_height]
+  if {$sram in $set_a} {
+    set y1 [expr {$south_channel_top - $region_gap}]
+    set y0 [expr {$y1 - $height}]
+    set room [expr {$y1 - $south_channel_bottom}]
+  } else {
+    set y0 [expr {$north_strip_bottom + $region_gap}]
+    set y1 [expr {$y0 + $height}]
+    set room [expr {$core_y1 - $y0}]
+  }
+  if {$height > $room / 2} {
+    puts [format "ERROR: %s needs %.2f um of its band's %.2f um for its update stage" $bank $height $room]
+    exit 1
+  }
+  set region [odb::dbRegion_create $block ${bank}_update]
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region ${bank}_update]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "Region %s_update: %d cells, %.0f um2, (%.2f %.2f) to (%.2f %.2f) um" \
+    $bank [llength $members] $area $x0 $y0 $x1 $y1]
+}
+
 # Cut rows and place taps
 # The kit asks for a tap within 15 um of every cell. Taps alternate rows, so at
 # 14 um each cell sees one within 14 um in its own or the next row.
