@@ -17,13 +17,10 @@ top = listed("rtl/count_core.f")
 bench_files = listed("tb/count_core_tb.f")
 runs = [line.strip() for line in (root / "tb/runs.txt").read_text().splitlines() if line.strip()]
 
-clocks = [
-    {"port": "clk", "period_ns": 13.333, "target_ns": 13.333},
-    {"port": "ring_clk", "period_ns": 50.0, "target_ns": 50.0},
-]
+# Functional clock period of each speed grade, as the limits give it
+grades = {"": 13.333, "_82mhz": 12.121}
+
 common = {
-    "inc": [],
-    "clocks": clocks,
     "reset": {"port": "rst_n", "active": "low", "sync": False},
     "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": False}],
     "spec": "doc/spec.rst",
@@ -57,17 +54,22 @@ designs = {
 checking = "--check" in sys.argv[1:]
 stale = []
 for name, body in designs.items():
-    text = {"top": body["top"], "files": body["files"], **common, "bench": body["bench"],
-            "macros": body["macros"], "flow": body["flow"]}
-    path = root / "designs" / f"{name}.json"
-    wanted = json.dumps(text, indent=2) + "\n"
-    if checking:
-        current = path.read_text() if path.exists() else ""
-        state = "up to date" if current == wanted else "STALE"
-        if current != wanted:
-            stale.append(name)
-        print(f"design_json: {path.relative_to(root)} {state}")
-    else:
-        path.write_text(wanted)
-        print(f"design_json: wrote {path.relative_to(root)} ({len(body['files'])} RTL files, {len(runs)} runs)")
+    for suffix, period in grades.items():
+        clocks = [
+            {"port": "clk", "period_ns": period, "target_ns": period},
+            {"port": "ring_clk", "period_ns": 50.0, "target_ns": 50.0},
+        ]
+        text = {"top": body["top"], "files": body["files"], "inc": [], "clocks": clocks, **common,
+                "bench": body["bench"], "macros": body["macros"], "flow": body["flow"]}
+        path = root / "designs" / f"{name}{suffix}.json"
+        wanted = json.dumps(text, indent=2) + "\n"
+        if checking:
+            current = path.read_text() if path.exists() else ""
+            state = "up to date" if current == wanted else "STALE"
+            if current != wanted:
+                stale.append(path.name)
+            print(f"design_json: {path.relative_to(root)} {state}")
+        else:
+            path.write_text(wanted)
+            print(f"design_json: wrote {path.relative_to(root)} ({len(body['files'])} RTL files, {len(runs)} runs)")
 sys.exit(1 if stale else 0)

@@ -18,10 +18,12 @@ reason = "an ECO on the routed top may only size cells and add or remove buffers
 [[mode]]
 name = "func"
 sdc = ["sdc/count_core_func.sdc"]
+vars = { func_period = "13.333" }
 
 [[mode]]
 name = "shift"
 sdc = ["sdc/count_core_shift.sdc"]
+vars = { func_period = "13.333" }
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"

@@ -1,0 +1,36 @@
+# Strip-group partition sign-off, 82.5 MHz grade
+include = ["signoff/strip_group_82mhz.limits.toml", "signoff/strip_group.sources.toml", "signoff/strip_group_common.toml"]
+design = "designs/strip_group_82mhz.json"
+patience = 3
+
+[[mode]]
+name = "func"
+sdc = ["sdc/strip_group_func.sdc"]
+vars = { func_period = "12.121" }
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/strip_group_shift.sdc"]
+vars = { func_period = "12.121" }
+
+# Outputs to the top: 2.0 ns in the partition after the setup uncertainty
+[[timing.port]]
+name = "edge_*_out*"
+modes = ["func"]
+output_ns = [0.0, 9.7]
+
+[[timing.port]]
+name = "evt_valid"
+modes = ["func"]
+output_ns = [0.0, 9.7]
+
+[[timing.port]]
+name = "evt_data*"
+modes = ["func"]
+output_ns = [0.0, 9.7]
+
+# core reset release: 2.0 ns in the top's synchroniser, 6.0 ns for its net across the die
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [1.0, 8.0]
