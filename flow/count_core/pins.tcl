@@ -73,20 +73,41 @@ puts "Placed $placed discriminator inputs on the south edge"
 place_pin -pin_name clk -layer met3 -location [list 0 [expr {$band_middle / double($dbu)}]] -force_to_die_boundary
 puts [format "Placed clk at y %.2f um" [expr {$band_middle / double($dbu)}]]
 
-# Keep the core controls in the middle band, ring and test in the south channel
-set band_region [format "left:%.2f-%.2f" [expr {$band_bottom / double($dbu)}] [expr {$band_top / double($dbu)}]]
-set channel_region [format "left:%.2f-%.2f" [expr {$channel_bottom / double($dbu)}] [expr {$channel_top / double($dbu)}]]
-set_io_pin_constraint -pin_names {rst_n view_trig} -region $band_region
-set_io_pin_constraint \
-  -pin_names [concat [ports_matching ring_*] [ports_matching scan_*]] \
-  -region $channel_region
+# Keep every other port where release 1.0 put it
+# Chip integration places against release 1.0's abstract, and both speed grades
+# keep its pins. Release 1.0 left these ports to the pin placer, within the
+# middle band (rst_n, view_trig and the readout port) and the south channel
+# (ring and test ports), so their positions come from its abstract's pin table.
+set table_file [file join [file dirname [info script]] .. .. tests cases release_1.0_count_core_lef.tsv]
+set table [open $table_file]
+set positions {}
+foreach line [split [read $table] \n] {
+  set fields [split $line \t]
+  if {[lindex $fields 0] eq "port"} {
+    dict set positions [lindex $fields 1] [lrange $fields 2 6]
+  }
+}
+close $table
+set kept 0
+foreach name [concat rst_n view_trig [ports_matching ring_*] [ports_matching scan_*] [ports_matching rd_*]] {
+  if {![dict exists $positions $name]} {
+    puts "ERROR: $name has no position in $table_file"
+    exit 1
+  }
+  lassign [dict get $positions $name] layer x0 y0 x1 y1
+  place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+    -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]] -force_to_die_boundary
+  incr kept
+}
+puts "Placed $kept ports at their release 1.0 positions"
 
-# Keep the readout port on the east edge at the middle band
-set_io_pin_constraint \
-  -pin_names [ports_matching rd_*] \
-  -region [format "right:%.2f-%.2f" [expr {$band_bottom / double($dbu)}] [expr {$band_top / double($dbu)}]]
-
-place_pins -hor_layers met3 -ver_layers met2
+# Check that no signal port is left unplaced
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    puts "ERROR: [$bterm getName] has no position"
+    exit 1
+  }
+}
 
 write_db $::env(TOP_DIR)/pins.odb
 puts "Wrote $::env(TOP_DIR)/pins.odb"
