@@ -77,6 +77,7 @@ help:
 	@echo "make equiv_routed-strip_group  the same for the routed netlist"
 	@echo "make scan_shift-LEVEL    shift a pattern through every scan chain of the routed netlist"
 	@echo "make xcheck              four-state simulation of the top's RTL, no unknown control output after reset"
+	@echo "make lef_check           the partition's and the top's LEF against release 1.0's"
 
 # Stamp a stage's inputs by content, so that it runs again only when they change
 define stamp
@@ -230,13 +231,18 @@ $(PARTITION_LIB_TYPICAL): $(PARTITION_VIEWS)/views.inputs
 $(PARTITION_LIB_FAST): $(PARTITION_VIEWS)/views.inputs
 	$(call write_view,strip_group,$(PARTITION_VIEW_SOURCE),$(SG_SDC),$(LIB_FAST),$(RCX_MIN),$@,$(SG)/logs/views_fast.log)
 
-# Sign-off's early checks, on the latest placed DEF or else the netlist
+# Sign-off's early checks under each grade, on the latest placed DEF or else
+# the netlist, each in a folder of its own so that a whole run's report stays
+GRADE_CONFIGS_strip_group := signoff/strip_group.toml signoff/strip_group_82mhz.toml
+GRADE_CONFIGS_count_core := signoff/count_core.toml signoff/count_core_82mhz.toml
 .PHONY: early-strip_group early-count_core
 early-strip_group: $(SG)/placed.odb
-	signoff run signoff/strip_group.toml --early $(SG)/placed.def
+	$(foreach config,$(GRADE_CONFIGS_strip_group),signoff run $(config) --early $(SG)/placed.def \
+	  --out $(BUILD)/early/$(basename $(notdir $(config))) &&) true
 
 early-count_core: $(SYNTH_NETLIST_count_core) $(PARTITION_LEF) $(PARTITION_LIB_SLOW) $(PARTITION_LIB_TYPICAL) $(PARTITION_LIB_FAST)
-	signoff run signoff/count_core.toml --early $(SYNTH_NETLIST_count_core)
+	$(foreach config,$(GRADE_CONFIGS_count_core),signoff run $(config) --early $(SYNTH_NETLIST_count_core) \
+	  --out $(BUILD)/early/$(basename $(notdir $(config))) &&) true
 
 # Project checks: equivalence, scan shift and unknown outputs
 # Each check runs its steps in a make of its own and ends with a PASS or FAIL
@@ -347,13 +353,15 @@ FORCE:
 -include flow/count_core/eco_test.mk
 -include scripts/budgets.mk
 -include scripts/reports.mk
+-include scripts/lef_check.mk
 
 # Flat timing of both levels, each mode at ss and ff, with the clock caps
-FLAT := $(BUILD)/flat
+FLAT ?= $(BUILD)/flat
 .PHONY: flat-timing
 flat-timing: $(FLAT)/func.done $(FLAT)/shift.done
 
-$(FLAT)/%.done: $(BUILD)/count_core/final.odb $(BUILD)/strip_group/final.odb scripts/flat_timing.tcl
+$(FLAT)/%.done: $(BUILD)/count_core/final.odb $(BUILD)/strip_group/final.odb scripts/flat_timing.tcl \
+    sdc/count_core.sdc sdc/strip_group.sdc
 	@mkdir -p $(FLAT)
 	FLAT_MODE=$* FLAT_OUT=$(FLAT) TOP_LIBS="$(LIB_SLOW) $(SRAM_LIB)" TOP_LIBS_FAST="$(LIB_FAST) $(SRAM_LIB)" \
 	  $(call layout,scripts/flat_timing.tcl,$(FLAT)/$*.log)
@@ -363,7 +371,11 @@ $(FLAT)/%.done: $(BUILD)/count_core/final.odb $(BUILD)/strip_group/final.odb scr
 # judged, with a manifest of every file
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_MODES := func shift
+# Hand-off constraints: the functional mode of each speed grade and the shift mode
+HANDOFF_SDC_SETS := $(addprefix func_,$(GRADES)) shift
+SDC_MODE_shift := shift
+SDC_PERIOD_shift := $(GRADE_PERIOD_82mhz)
+$(foreach grade,$(GRADES),$(eval SDC_MODE_func_$(grade) := func)$(eval SDC_PERIOD_func_$(grade) := $(GRADE_PERIOD_$(grade))))
 LIB_ss_100C_1v60 := $(LIB_SLOW)
 LIB_tt_025C_1v80 := $(LIB_TYPICAL)
 LIB_ff_n40C_1v95 := $(LIB_FAST)
@@ -428,13 +440,13 @@ $(eval $(call handoff_copy,strip_group_ff_n40C_1v95.spef,$(SG)/final_ff.spef,rep
 # neither the sign-off's script nor a built clock tree to find it.
 sdc_session = SDC_DB=$(TOP_VIEW_SOURCE) SDC_SPEF_SS=$(TOP_BUILD)/final_ss.spef SDC_SPEF_FF=$(TOP_BUILD)/final_ff.spef \
     SDC_LIBS_SS="$(LIB_SLOW) $(SRAM_LIB) $(PARTITION_LIB_SLOW)" SDC_LIBS_FF="$(LIB_FAST) $(SRAM_LIB) $(PARTITION_LIB_FAST)"
-HANDOFF_FILES += $(foreach mode,$(HANDOFF_MODES),count_core_$(mode).sdc)
-HANDOFF_ENTRIES += $(foreach mode,$(HANDOFF_MODES),--entry count_core_$(mode).sdc handoff $(SDC_count_core_$(mode)))
+HANDOFF_FILES += $(foreach set,$(HANDOFF_SDC_SETS),count_core_$(set).sdc)
+HANDOFF_ENTRIES += $(foreach set,$(HANDOFF_SDC_SETS),--entry count_core_$(set).sdc handoff $(SDC_count_core_$(SDC_MODE_$(set))))
 
 $(HANDOFF)/count_core_%.sdc: $(TOP_VIEW_SOURCE) $(TOP_BUILD)/final_ss.spef $(TOP_BUILD)/final_ff.spef $(PARTITION_LIB_SLOW) $(PARTITION_LIB_FAST) \
-    $(SRAM_LIB) flow/common/handoff_sdc.tcl sdc/count_core.sdc sdc/count_core_%.sdc
+    $(SRAM_LIB) flow/common/handoff_sdc.tcl sdc/count_core.sdc $(SDC_count_core_func) $(SDC_count_core_shift)
 	@mkdir -p $(@D) $(TOP_BUILD)/logs
-	SDC_MODE=$* SDC_IN=$(SDC_count_core_$*) SDC_OUT=$@ $(sdc_session) \
+	FUNC_PERIOD=$(SDC_PERIOD_$*) SDC_MODE=$(SDC_MODE_$*) SDC_IN=$(SDC_count_core_$(SDC_MODE_$*)) SDC_OUT=$@ $(sdc_session) \
 	  $(call layout,flow/common/handoff_sdc.tcl,$(TOP_BUILD)/logs/handoff_sdc_$*.log)
 
 # Hand-off constraints check: in each mode the hand-off file must give the slack
@@ -447,15 +459,15 @@ SDC_TOLERANCE := 0.001
 SDC_CHECK := $(CHECKS)/handoff_sdc
 
 .PHONY: sdc_check-count_core
-sdc_check-count_core: $(foreach mode,$(HANDOFF_MODES),$(SDC_CHECK)/compare_$(mode).rpt)
-	@echo "sdc_check-count_core: PASS, $(HANDOFF_SDC_DIR) within $(SDC_TOLERANCE) ns in $(HANDOFF_MODES)"
+sdc_check-count_core: $(foreach set,$(HANDOFF_SDC_SETS),$(SDC_CHECK)/compare_$(set).rpt)
+	@echo "sdc_check-count_core: PASS, $(HANDOFF_SDC_DIR) within $(SDC_TOLERANCE) ns in $(HANDOFF_SDC_SETS)"
 
 $(SDC_CHECK)/compare_%.rpt: FORCE $(HANDOFF_SDC_DIR)/count_core_%.sdc $(TOP_VIEW_SOURCE) $(TOP_BUILD)/final_ss.spef $(TOP_BUILD)/final_ff.spef
 	@mkdir -p $(@D)
-	@echo "sdc_check-count_core: $*, sdc/count_core_$*.sdc against $(HANDOFF_SDC_DIR)/count_core_$*.sdc"
-	SDC_MODE=$* SDC_IN=$(SDC_count_core_$*) SDC_SLACK=$(@D)/working_$*.tsv $(sdc_session) \
+	@echo "sdc_check-count_core: $*, sdc/count_core_$(SDC_MODE_$*).sdc at $(SDC_PERIOD_$*) ns against $(HANDOFF_SDC_DIR)/count_core_$*.sdc"
+	FUNC_PERIOD=$(SDC_PERIOD_$*) SDC_MODE=$(SDC_MODE_$*) SDC_IN=$(SDC_count_core_$(SDC_MODE_$*)) SDC_SLACK=$(@D)/working_$*.tsv $(sdc_session) \
 	  $(call layout,flow/common/handoff_sdc.tcl,$(@D)/working_$*.log)
-	SDC_MODE=$* SDC_IN=$(HANDOFF_SDC_DIR)/count_core_$*.sdc SDC_SLACK=$(@D)/handoff_$*.tsv $(sdc_session) \
+	SDC_MODE=$(SDC_MODE_$*) SDC_IN=$(HANDOFF_SDC_DIR)/count_core_$*.sdc SDC_SLACK=$(@D)/handoff_$*.tsv $(sdc_session) \
 	  $(call layout,flow/common/handoff_sdc.tcl,$(@D)/handoff_$*.log)
 	python3 scripts/compare_slack.py --tolerance $(SDC_TOLERANCE) $(@D)/working_$*.tsv $(@D)/handoff_$*.tsv | tee $@
 
@@ -468,21 +480,34 @@ handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) sdc_check-count_core
 	python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_ENTRIES)
 	@echo "handoff: $(words $(HANDOFF_FILES)) files and MANIFEST.tsv in $(HANDOFF)"
 
+# Own checks of one speed grade, each in a folder of its own:
+# flat-timing-GRADE, budgets-GRADE and port_model-GRADE
+GRADE_CHECKS := flat-timing budgets port_model
+define grade_rules
+.PHONY: flat-timing-$(1) budgets-$(1) port_model-$(1)
+flat-timing-$(1):
+	$$(MAKE) --no-print-directory flat-timing FUNC_PERIOD=$(GRADE_PERIOD_$(1)) FLAT=$(BUILD)/flat_$(1)
+
+budgets-$(1):
+	$$(MAKE) --no-print-directory budgets FUNC_PERIOD=$(GRADE_PERIOD_$(1)) BUDGETS=$(BUILD)/budgets_$(1)
+
+port_model-$(1):
+	$$(MAKE) --no-print-directory port_model FUNC_PERIOD=$(GRADE_PERIOD_$(1)) PORT_MODEL_OUT=$(BUILD)/port_model_$(1)
+endef
+$(foreach grade,$(GRADES),$(eval $(call grade_rules,$(grade))))
+
 # Whole sign-off: every level from a clean checkout, the sign-off command on
-# each, then the project's own checks
+# each level under each grade, then the project's own checks. Every step runs,
+# and the last lines give each step's verdict.
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := flat-timing budgets port_model check-power-sources scan_shift-strip_group scan_shift-count_core \
-    xcheck equiv_routed-strip_group
+OWN_CHECKS := lef_check check-count_core check-power-sources scan_shift-strip_group scan_shift-count_core xcheck equiv_routed-strip_group \
+    $(foreach grade,$(GRADES),$(addsuffix -$(grade),$(GRADE_CHECKS)))
 
 .PHONY: signoff
 signoff:
-	$(MAKE) layout-strip_group
-	$(MAKE) layout-count_core
-	$(MAKE) handoff
-	-signoff run signoff/strip_group.toml $(SIGNOFF_FLAGS)
-	-signoff run signoff/count_core.toml $(SIGNOFF_FLAGS)
-	-$(MAKE) -k $(OWN_CHECKS)
+	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" GRADES="$(GRADES)" OWN_CHECKS="$(OWN_CHECKS)" SIGNOFF_LOGS=$(BUILD)/signoff_steps \
+	  bash scripts/signoff_all.sh
 
 # Placement gate: the flow stops on an unconstrained endpoint, a constraint
 # that matches nothing, an illegal placement or an unconnected supply

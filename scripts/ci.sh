@@ -40,6 +40,13 @@ check function-strip_group signoff run signoff/strip_group.toml --only lock,desi
 check function-count_core signoff run signoff/count_core.toml --only lock,design,bench,coverage,mutants \
   --out "$logs/signoff_count_core" -j "$jobs"
 
+# Run the bench at the 82.5 MHz grade's period too; coverage and mutants are
+# the same RTL and bench as above
+check function-strip_group-82mhz signoff run signoff/strip_group_82mhz.toml --only lock,design,bench \
+  --out "$logs/signoff_strip_group_82mhz" -j "$jobs"
+check function-count_core-82mhz signoff run signoff/count_core_82mhz.toml --only lock,design,bench \
+  --out "$logs/signoff_count_core_82mhz" -j "$jobs"
+
 # Place the partition and hold it to its floorplan and scan targets
 check place-strip_group make place-strip_group
 check gate-strip_group make gate-strip_group
@@ -48,7 +55,7 @@ check floorplan-strip_group make check-strip_group
 # Prove the placed partition equal to its RTL
 check equiv-strip_group make equiv-strip_group
 
-# Judge constraints and taps early on every level
+# Judge constraints and taps early on every level under both grades
 check early-strip_group make early-strip_group
 check early-count_core make early-count_core
 

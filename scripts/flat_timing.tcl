@@ -55,6 +55,12 @@ set boundary_pins [get_pins -quiet -of_objects $partitions -filter "direction ==
 report_checks -path_delay min -corner ff -through $boundary_pins -group_path_count 5 -digits 3 > $out/flat_${mode}_boundary_hold.rpt
 report_checks -path_delay max -corner ss -through $boundary_pins -group_path_count 5 -digits 3 > $out/flat_${mode}_boundary_setup.rpt
 
+# Report the event port and the partition reset, whose budgets the speed grade sets
+set event_pins [get_pins -quiet -of_objects $partitions -filter "direction == output && name =~ evt_*"]
+report_checks -path_delay max -corner ss -through $event_pins -group_path_count 5 -digits 3 > $out/flat_${mode}_event_setup.rpt
+set reset_pins [get_pins -quiet -of_objects $partitions -filter "direction == input && name == rst_n"]
+report_checks -path_delay max -corner ss -through $reset_pins -group_path_count 5 -digits 3 > $out/flat_${mode}_reset_setup.rpt
+
 # Take the slack before the derates are lifted
 # The timer's internal unit is the second
 set setup_slack [expr {1e9 * [sta::worst_slack_cmd max]}]

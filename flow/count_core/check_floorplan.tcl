@@ -158,6 +158,34 @@ foreach inst $srams {
     "at ([um [$box xMin]] [um [$box yMin]]), top edge [um $offset] um above a routing cell edge"
 }
 
+# Update stages: each bank's region lies beside its write port, outside the
+# SRAMs, and holds its members
+foreach inst $srams {
+  set bank [lindex [split [$inst getName] .] 0]
+  set region [$block findRegion ${bank}_update]
+  if {$region eq "NULL"} {
+    check "$bank update region" 0 "no region ${bank}_update"
+    continue
+  }
+  set box [lindex [$region getBoundaries] 0]
+  set sram_box [$inst getBBox]
+  set write_side [expr {[$inst getOrient] eq "R0" ? [$box yMax] <= [$sram_box yMin] : [$box yMin] >= [$sram_box yMax]}]
+  set members 0
+  set outside 0
+  foreach group [$region getGroups] {
+    foreach member [$group getInsts] {
+      incr members
+      set member_box [$member getBBox]
+      if {[$member_box xMin] < [$box xMin] || [$member_box xMax] > [$box xMax] \
+        || [$member_box yMin] < [$box yMin] || [$member_box yMax] > [$box yMax]} {
+        incr outside
+      }
+    }
+  }
+  check "$bank update stage in its region on the write side" [expr {$write_side && $members > 0 && $outside == 0}] \
+    "$members cells, $outside outside, ([um [$box xMin]] [um [$box yMin]]) to ([um [$box xMax]] [um [$box yMax]]) um"
+}
+
 # Pin sides
 proc pin_side {bterm} {
   global die
