@@ -35,3 +35,21 @@ strip_group,setup_slack_ns,0.878815
 strip_group,synth_cells,16551
 strip_group,timed_endpoints,31124
 strip_group,wire_length_um,835267
+strip_group_82mhz,bench_full_load_views,20
+strip_group_82mhz,bench_incr_latency_max,5
+strip_group_82mhz,bench_incr_per_cycle,4
+strip_group_82mhz,bench_lost_counts,0
+strip_group_82mhz,bench_readout_cycles,1536
+strip_group_82mhz,cell_area_um2,241161
+strip_group_82mhz,core_area_um2,497322
+strip_group_82mhz,die_area_um2,512922
+strip_group_82mhz,excepted_endpoints,1610
+strip_group_82mhz,exceptions,6
+strip_group_82mhz,hold_slack_ns,0.124657
+strip_group_82mhz,max_delays_ns,52.121
+strip_group_82mhz,period_ns,12.121
+strip_group_82mhz,power_mw,26.9903
+strip_group_82mhz,setup_slack_ns,0.190134
+strip_group_82mhz,synth_cells,16713
+strip_group_82mhz,timed_endpoints,31124
+strip_group_82mhz,wire_length_um,826714
