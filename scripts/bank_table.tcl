@@ -21,6 +21,10 @@ set ::clock_tree_built 1
 read_sdc sdc/count_core_func.sdc
 set block [ord::get_db_block]
 
+# Take the clk period in force from the constraints
+set clk_period [get_property [get_clocks clk] period]
+puts [format "bank table: clk period %.3f ns" $clk_period]
+
 # Routed length of the nets along a path, in um
 proc routed_length {points} {
   set nets {}
@@ -50,9 +54,21 @@ proc cells_matching {pattern} {
 }
 
 # Read the measured latency of each bank from the testbench's latency run
+# Check the clk period on the run's first line against the one in force, so
+# that a log of the other grade is never taken.
 set latency {}
+set bench_period ""
 set input [open $bench_log]
 foreach line [split [read $input] \n] {
+  if {$bench_period eq ""} {
+    if {![regexp {^test latency, seed \d+, clk period ([0-9.]+) ns,} $line -> bench_period]} {
+      error "unparsed first line of $bench_log: $line"
+    }
+    if {abs($bench_period - $clk_period) > 1e-6} {
+      error [format "%s ran at a clk period of %s ns, not %.3f ns" $bench_log $bench_period $clk_period]
+    }
+    continue
+  }
   if {![string match "latency: *" $line]} {
     continue
   }
@@ -146,7 +162,8 @@ foreach bank [lsort [dict keys $banks]] {
 
 # Write the report
 set output [open $report_file w]
-puts $output "Routed wire (um, sum of the routed nets of the stage's worst path at ss) and setup slack at ss (ns, func)"
+puts $output [format "Routed wire (um, sum of the routed nets of the stage's worst path at ss) and setup slack at ss (ns, func, clk period %.3f ns)" \
+  $clk_period]
 puts $output "into each stage of the increment loop, and the latency that the testbench measured"
 puts $output "event: event port to VOQ, queue: VOQ head to bank request, request: request to SRAM read address,"
 puts $output "read: dout1 to read data register, write: read data register to din0; loop sums all five"

@@ -4,6 +4,7 @@ set level $::env(WORST_LEVEL)
 set mode $::env(WORST_MODE)
 set level_dir $::env(WORST_DIR)
 set output_file $::env(WORST_OUT)
+set report_period $::env(WORST_REPORT_PERIOD)
 set path_count 10
 puts "worst paths: $level, mode $mode"
 
@@ -21,6 +22,20 @@ foreach corner {ss ff} {
 }
 set ::clock_tree_built 1
 read_sdc sdc/${level}_$mode.sdc
+
+# Take the periods in force from the constraints
+# read_sdc runs the constraints at global level, so their func_period stays
+# behind. It decides the comparison with the final report in both modes, as
+# the shift mode's clk keeps 40 ns at either grade.
+if {![info exists ::func_period]} {
+  error "sdc/${level}_$mode.sdc left no func_period"
+}
+set func_period $::func_period
+set clk_period [get_property [get_clocks clk] period]
+if {$mode eq "func" && abs($clk_period - $func_period) > 1e-6} {
+  error [format "clk period %.3f ns differs from the functional period %.3f ns" $clk_period $func_period]
+}
+puts [format "worst paths: functional period %.3f ns, clk period %.3f ns" $func_period $clk_period]
 
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set block_masters {}
@@ -173,7 +188,8 @@ proc path_line {path_end corner kind} {
     [expr {100 * $share}] $length [format_skew $skew] $cause [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
 }
 
-set lines {}
+set lines [list [format "Mode %s, functional period %.3f ns and clk period %.3f ns as read from the constraints" \
+  $mode $func_period $clk_period] ""]
 
 # List the worst setup paths at ss and hold paths at ff
 puts "worst paths: listing the $path_count worst setup and hold paths"
@@ -231,23 +247,97 @@ if {$mode eq "func"} {
   lappend lines ""
 }
 
-# Compare the worst slacks with the level's final report
-set summary_file [file join $level_dir reports final_${mode}_summary.rpt]
-set input [open $summary_file]
-set summary [read $input]
-close $input
-foreach kind {max min} {
-  if {![regexp "worst slack $kind (\[-0-9.\]+)" $summary -> reported]} {
-    error "no worst $kind slack in $summary_file"
+# Count the endpoints of the clock domain crossings
+# A path under the crossing bound has a required time of the bound less the
+# endpoint's setup or recovery time, which stays within 2 ns of the bound,
+# while a clock check would add the capture edge and the capture clock latency.
+# The path group cannot tell them apart, as recovery paths stay in the
+# asynchronous group.
+if {$mode eq "func"} {
+  puts "worst paths: counting the endpoints of the clock domain crossings"
+  set path_limit 100000
+  lappend lines [format "Clock domain crossings of mode func, setup at ss under the bound of one clk period (%.3f ns), one path per endpoint" \
+    $clk_period] [format "%-8s %-8s %9s %8s  %s" from to endpoints worst "worst path"]
+  set stage_lines {}
+  foreach {from to} {clk ring_clk ring_clk clk} {
+    set path_ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max -corner ss \
+      -group_path_count $path_limit -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $path_ends] >= $path_limit} {
+      error "the search from $from to $to stopped at $path_limit paths"
+    }
+
+    # Check each path against the bound and collect its endpoint
+    set endpoints {}
+    foreach path_end $path_ends {
+      set required [get_property $path_end required]
+      set endpoint [get_full_name [get_property $path_end endpoint]]
+      if {abs($required - $clk_period) > 2.0} {
+        error [format "the %s to %s path to %s has a required time of %.3f ns, far from the bound of %.3f ns" \
+          $from $to $endpoint $required $clk_period]
+      }
+      lappend endpoints $endpoint
+    }
+    set endpoints [lsort -unique $endpoints]
+
+    # Find the synchroniser first stages that the capture clock drives
+    set stages {}
+    foreach register [get_cells -quiet [all_registers -cells -clock $to]] {
+      if {[string match *_sync.first_stage* [get_full_name $register]]} {
+        lappend stages [get_full_name $register]
+      }
+    }
+    set reached 0
+    foreach stage $stages {
+      if {[lsearch -glob $endpoints "$stage/*"] >= 0} {
+        incr reached
+      }
+    }
+
+    # Write the direction's line, and say so plainly when it has no endpoint
+    if {[llength $endpoints] == 0} {
+      lappend lines [format "%-8s %-8s %9d %8s  none" $from $to 0 -]
+      if {[llength $stages] > 0} {
+        lappend stage_lines "No $from to $to endpoint was found, although the synchroniser first stages that run on $to number [llength $stages], which is suspicious"
+      } else {
+        lappend stage_lines "No $from to $to endpoint was found, and no synchroniser first stage runs on $to"
+      }
+      puts "worst paths: $from to $to has no endpoint"
+      continue
+    }
+    set worst [lindex $path_ends 0]
+    lappend lines [format "%-8s %-8s %9d %8.3f  %s -> %s" $from $to [llength $endpoints] [get_property $worst slack] \
+      [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+    lappend stage_lines "Synchroniser first stages that run on $to number [llength $stages], and $reached of them are $from to $to endpoints"
+    puts "worst paths: $from to $to has [llength $endpoints] endpoints"
   }
-  set found [format %.3f [expr {1e9 * [sta::worst_slack_cmd $kind]}]]
-  if {$found != $reported} {
-    error "worst $kind slack $found differs from $reported in $summary_file"
-  }
-  lappend checked "$kind $found"
+  lappend lines {*}$stage_lines ""
 }
-lappend lines "Worst slack (max, min) as in the final report [file tail $summary_file]: [join $checked {, }] ns" ""
-puts "worst paths: worst slacks agree with [file tail $summary_file]"
+
+# Compare the worst slacks with the level's final report
+# The final report is made at the layout's grade, so its slacks hold only at
+# that functional period. At the other grade the excerpt says why it is left out.
+set summary_file [file join $level_dir reports final_${mode}_summary.rpt]
+if {abs($func_period - $report_period) > 1e-6} {
+  lappend lines [format "Worst slack not compared with the final report %s, which was made at a functional period of %.3f ns while this excerpt is at %.3f ns" \
+    [file tail $summary_file] $report_period $func_period] ""
+  puts "worst paths: no comparison with [file tail $summary_file], made at $report_period ns"
+} else {
+  set input [open $summary_file]
+  set summary [read $input]
+  close $input
+  foreach kind {max min} {
+    if {![regexp "worst slack $kind (\[-0-9.\]+)" $summary -> reported]} {
+      error "no worst $kind slack in $summary_file"
+    }
+    set found [format %.3f [expr {1e9 * [sta::worst_slack_cmd $kind]}]]
+    if {$found != $reported} {
+      error "worst $kind slack $found differs from $reported in $summary_file"
+    }
+    lappend checked "$kind $found"
+  }
+  lappend lines "Worst slack (max, min) as in the final report [file tail $summary_file]: [join $checked {, }] ns" ""
+  puts "worst paths: worst slacks agree with [file tail $summary_file]"
+}
 
 # List the worst SRAM path of each pin class
 # The slack already lies beyond the 1.0 ns macro margin, which the constraints
