@@ -22,19 +22,19 @@ strip_group,bench_incr_latency_max,5
 strip_group,bench_incr_per_cycle,4
 strip_group,bench_lost_counts,0
 strip_group,bench_readout_cycles,1536
-strip_group,cell_area_um2,241185
+strip_group,cell_area_um2,241161
 strip_group,core_area_um2,497322
 strip_group,die_area_um2,512922
 strip_group,excepted_endpoints,1610
 strip_group,exceptions,6
-strip_group,hold_slack_ns,0.107432
+strip_group,hold_slack_ns,0.124657
 strip_group,max_delays_ns,53.333
 strip_group,period_ns,13.333
-strip_group,power_mw,24.5493
-strip_group,setup_slack_ns,0.878815
-strip_group,synth_cells,16551
+strip_group,power_mw,24.5861
+strip_group,setup_slack_ns,0.861272
+strip_group,synth_cells,16713
 strip_group,timed_endpoints,31124
-strip_group,wire_length_um,835267
+strip_group,wire_length_um,826714
 strip_group_82mhz,bench_full_load_views,20
 strip_group_82mhz,bench_incr_latency_max,5
 strip_group_82mhz,bench_incr_per_cycle,4
