@@ -32,6 +32,8 @@ module cc_view_control (
   logic        flip;
   logic        drop;
   logic [6:0]  in_flight [2];
+  logic [6:0]  settled [2];
+  logic [6:0]  with_transfers [2][8];
 
   // Sample the trigger and find its rising edge
   always_ff @(posedge clk or negedge rst_n) begin
@@ -107,13 +109,25 @@ module cc_view_control (
   assign clearing = state == CLEAR;
 
   // Count events in flight per view tag
+  // The transfer count comes from the event ports late in the cycle, so every
+  // sum that it can make is formed from the registered count and the writes
+  // beforehand, and the transfer count only selects one of them.
+  always_comb begin
+    for (int tag = 0; tag < 2; tag++) begin
+      settled[tag] = in_flight[tag] - 7'(write_count[tag]);
+      for (int transfers = 0; transfers < 8; transfers++) begin
+        with_transfers[tag][transfers] = settled[tag] + 7'(transfers);
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_flight[0] <= '0;
       in_flight[1] <= '0;
     end else begin
-      in_flight[0] <= in_flight[0] + (view ? 7'd0 : 7'(transfer_count)) - 7'(write_count[0]);
-      in_flight[1] <= in_flight[1] + (view ? 7'(transfer_count) : 7'd0) - 7'(write_count[1]);
+      in_flight[0] <= view ? settled[0] : with_transfers[0][transfer_count];
+      in_flight[1] <= view ? with_transfers[1][transfer_count] : settled[1];
     end
   end
 
