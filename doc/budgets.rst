@@ -7,23 +7,23 @@ so every path that crosses a partition edge is timed in two halves. The
 partition sees an input or output delay at each pin, and the top sees the
 partition's timing view. These delays are the partition's port budgets. Its
 constraints (``sdc/strip_group.sdc``) set them, and its sign-off configuration
-holds the same figures as limits.
+of each speed grade holds the same figures as limits.
 
 Budgets
 -------
 
-In ``func`` a path on ``clk`` shares the 13.333 ns period between the sending
-side, the top wire and the receiving side, and leaves 0.4 ns of setup
-uncertainty. The partition keeps what its budget does not give away. In
-``shift`` every port on ``clk`` gets 25 ns. Of these, 10 ns lie outside the
-core, a quarter of the 40 ns shift period as at the top's own ports, and 15 ns
-go to the top's wire, because the reset and scan enable reach all four
-partitions through up to 10 ns of repeaters at ss. The ring ports run on
-``ring_clk`` (50 ns) in both modes and get 30 ns, the top's 20 ns of the
-requirements, section 4, and 10 ns of top wire. The minimum delay is 0 unless
-the table gives another.
+In ``func`` a path on ``clk`` shares the period of the speed grade, 13.333 ns
+at 75 MHz or 12.121 ns at 82.5 MHz, between the sending side, the top wire and
+the receiving side, and leaves 0.4 ns of setup uncertainty. The partition
+keeps what its budget does not give away. In ``shift`` every port on ``clk``
+gets 25 ns. Of these, 10 ns lie outside the core, a quarter of the 40 ns shift
+period as at the top's own ports, and 15 ns go to the top's wire, because the
+reset and scan enable reach all four partitions through up to 10 ns of
+repeaters at ss. The ring ports run on ``ring_clk`` (50 ns) in both modes and
+get 30 ns, the top's 20 ns of the requirements, section 4, and 10 ns of top
+wire. The minimum delay is 0 unless the table gives another.
 
-.. list-table:: Partition port budgets (ns)
+.. list-table:: Partition port budgets, 75 MHz in ``func`` (ns)
    :header-rows: 1
    :widths: 17 8 11 11 9 11 13 20
 
@@ -144,6 +144,55 @@ the table gives another.
 outer edge inputs of ``u_sg0`` (``edge_w_in``) and ``u_sg3``
 (``edge_e_in``) to constants and leaves their outer edge outputs open.
 
+At 82.5 MHz the partition's outputs keep 2.0 ns of sending time, as at
+75 MHz, so their output delays shrink with the period. The reset release
+gives the top's net 0.4 ns less, because the partition's configuration clock
+gate needs that time (SG-2 in the design review). The constraints pick these
+figures from the period in force (``grade_budget`` in
+``sdc/strip_group.sdc``). The other delays, the ``shift`` budgets included,
+are the same at both grades, so the receiving side of those ``clk`` inputs has
+1.212 ns less in ``func`` at 82.5 MHz.
+
+.. list-table:: Partition port budgets in ``func`` at 82.5 MHz (ns)
+   :header-rows: 1
+   :widths: 30 16 18 14 22
+
+   * - Ports
+     - min / max
+     - Partition
+     - Top wire
+     - Other side
+   * - ``disc_hit`` in
+     - 0 / 6.7
+     - 5.0 receives
+     - 2.0
+     - 4.7, front-end latches
+   * - ``edge_w_in``, ``edge_e_in``
+     - -0.1 / 2.5
+     - 9.2 receives
+     - 0.5
+     - 2.0, neighbour sends
+   * - ``edge_w_out``, ``edge_e_out``
+     - 0 / 9.7
+     - 2.0 sends
+     - 0.5
+     - 9.2, neighbour receives
+   * - ``evt_valid``, ``evt_data`` out
+     - 0 / 9.7
+     - 2.0 sends
+     - 4.0
+     - 5.7, queue head
+   * - ``evt_ready``, ``run`` in
+     - 0 / 6.4
+     - 5.3 receives
+     - 4.4
+     - 2.0, top flops
+   * - ``rst_n`` in
+     - 1.0 / 8.0
+     - 3.7 receives
+     - 6.0
+     - 2.0, top's synchroniser
+
 Where a budget counts from
 --------------------------
 
@@ -167,12 +216,12 @@ that register's own clock arrival, with the 5% derates applied:
      - from the reference's early arrival, one period later
      - from the reference's late arrival
 
-In the assembled top of the layout of commit 5d29a74 the ``clk`` reference of
-each copy sees the edge 4.546 to 4.576 ns (early) and 5.025 to 5.058 ns (late)
-after the top's ``clk`` pin at ss, and 1.755 to 1.765 ns and 1.940 to 1.951 ns
-at ff (run record 'Partition budgets and the top's model against flat
-timing'). Early and late thus differ by 0.48 ns at ss, so a check of the
-budgets must take the same side as the timer.
+In the assembled top of the layout of commit 5d29a74 (release 1.0) the ``clk``
+reference of each copy sees the edge 4.546 to 4.576 ns (early) and 5.025 to
+5.058 ns (late) after the top's ``clk`` pin at ss, and 1.755 to 1.765 ns and
+1.940 to 1.951 ns at ff (run record 'Partition budgets and the top's model
+against flat timing'). Early and late thus differ by 0.48 ns at ss, so a check
+of the budgets must take the same side as the timer.
 
 Checking the budgets
 --------------------
@@ -180,9 +229,12 @@ Checking the budgets
 ``make budgets`` holds the assembled core to these budgets. For each mode it
 reads both levels' routed netlists and parasitics at ss and ff with the top's
 constraints, as ``make flat-timing`` does, and reads the budgets from the
-partition's constraints of that mode. It finds each copy's reference register
-by the same rule as the constraints, among that copy's registers in the top,
-and then measures every partition pin of every copy:
+partition's constraints of that mode. Both sets of constraints take the
+functional period from ``FUNC_PERIOD``, 12.121 ns unless you set it. ``make
+budgets-75mhz`` and ``make budgets-82mhz`` run the check at each grade's
+period, and ``make signoff`` runs both. The check finds each copy's reference
+register by the same rule as the constraints, among that copy's registers in
+the top, and then measures every partition pin of every copy:
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +258,8 @@ use exceeds the maximum delay or its hold use falls below the minimum. A pin tha
 case analysis holds, or an outer edge port of ``u_sg0`` or ``u_sg3``. The
 check prints one line per port group with its worst margins, writes every
 pin's row to ``$(BUILD)/budgets/budgets_MODE.rpt`` and ends with a PASS or
-FAIL line. Set ``BUDGETS`` to write elsewhere.
+FAIL line. Set ``BUDGETS`` to write elsewhere. The grade targets write to
+``$(BUILD)/budgets_75mhz`` and ``$(BUILD)/budgets_82mhz``.
 
 To see the check fail, tighten a budget through the environment. The
 variable holds pairs of a port pattern and a time in ns, by which the
@@ -214,11 +267,12 @@ maximum delays shrink and the minimum delays grow (a negative time loosens)::
 
     PORT_BUDGET_TIGHTEN="evt_valid 2.5 evt_data* 2.5" make budgets
 
-``make budgets`` passes in both modes on the layout of commit 5d29a74 (run
-record 'Partition budgets and the top's model against flat timing'). The table
-gives the worst margin of each port group over all four copies.
+``make budgets`` passes in both modes on the layout of commit 5d29a74, release
+1.0 at 75 MHz (run record 'Partition budgets and the top's model against flat
+timing'). The table gives the worst margin of each port group over all four
+copies.
 
-.. list-table:: Margins of the layout of commit 5d29a74 (ns)
+.. list-table:: Margins of the layout of commit 5d29a74, release 1.0 at 75 MHz (ns)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -273,16 +327,93 @@ gives the worst margin of each port group over all four copies.
      - +11.902
      - +0.192
 
-The tightest budget is that of the event port in ``func``. The top's paths
-from ``evt_valid`` of ``u_sg0`` use 10.316 ns of its 10.9 ns output delay and
-leave 0.584 ns. The release of the core reset arrives at ``u_sg3`` 7.673 ns
-after the reference and keeps 0.727 ns of its 8.4 ns, and its earliest arrival
-at ff lies 0.436 ns above the 1.0 ns minimum. The top's hold repair left the
-input buffer alone on only 180 of the 1,536 ``disc_hit`` inputs. It made the
-input buffer a delay cell on 82 and added one or two buffers on the other
-1,274. The worst ``disc_hit`` setup margin is on one of the delay cells
-(``u_sg3/disc_hit[9]``, a ``dlygate4sd3_1``), and the worst hold margin on a
-pin with the input buffer alone.
+In release 1.0 the tightest budget was that of the event port in ``func``.
+The top's paths from ``evt_valid`` of ``u_sg0`` used 10.316 ns of its 10.9 ns
+output delay and left 0.584 ns. The release of the core reset arrived at
+``u_sg3`` 7.673 ns after the reference and kept 0.727 ns of its 8.4 ns, and its
+earliest arrival at ff lay 0.436 ns above the 1.0 ns minimum. The top's hold
+repair left the input buffer alone on only 180 of the 1,536 ``disc_hit``
+inputs. It made the input buffer a delay cell on 82 and added one or two
+buffers on the other 1,274. The worst ``disc_hit`` setup margin was on one of
+the delay cells (``u_sg3/disc_hit[9]``, a ``dlygate4sd3_1``), and the worst
+hold margin on a pin with the input buffer alone.
+
+``make budgets-75mhz`` and ``make budgets-82mhz`` both pass in both modes on
+the 82.5 MHz layout. The table gives the worst margins of its four copies.
+Only the budgets that follow the grade change their ``func`` setup margins,
+and hold and ``shift`` are the same at both grades.
+
+.. list-table:: Margins of the 82.5 MHz layout (ns)
+   :header-rows: 1
+   :widths: 24 16 16 14 16 14
+
+   * - Ports
+     - ``func`` setup, 75 MHz
+     - ``func`` setup, 82.5 MHz
+     - ``func`` hold
+     - ``shift`` setup
+     - ``shift`` hold
+   * - ``disc_hit``
+     - +1.460
+     - +1.460
+     - +0.058
+     - +14.460
+     - +0.058
+   * - ``edge_*_in``
+     - +0.973
+     - +0.973
+     - +0.363
+     - +23.473
+     - +0.263
+   * - ``edge_*_out``
+     - +4.869
+     - +3.669
+     - +0.436
+     - +18.969
+     - +0.436
+   * - ``evt_valid``, ``evt_data``
+     - +4.745
+     - +3.545
+     - +0.387
+     - +18.845
+     - +0.387
+   * - ``evt_ready``
+     - +3.727
+     - +3.727
+     - +0.375
+     - +22.327
+     - +0.375
+   * - ``run``
+     - +3.836
+     - +3.836
+     - +0.466
+     - +22.436
+     - +0.466
+   * - ``rst_n``
+     - +0.913
+     - +0.513
+     - +0.120
+     - +5.926
+     - +0.784
+   * - ``ring_*``
+     - +6.119
+     - +6.119
+     - +0.169
+     - +4.156
+     - +0.169
+   * - ``scan_*``
+     - +3.548
+     - +3.548
+     - +0.209
+     - +11.810
+     - +0.209
+
+The top's paths from ``evt_valid`` of ``u_sg0`` now use 6.155 ns of the
+event port's 9.7 ns. Before the in-flight count change (SG-1) they ran on
+through the count's adders and used 9.765 ns, and ``make budgets-82mhz``
+failed on that port by 0.065 ns. The tightest ``func`` setup margin is now
+that of ``rst_n`` at 82.5 MHz, and the tightest hold margin is on
+``disc_hit``.
 
 The top's timing model
 ----------------------
@@ -294,9 +425,11 @@ their timing views::
 
     make port_model PORT_MODEL=build/handoff/count_core_CORNER.lib
 
-``CORNER`` stands for ``ss_100C_1v60`` and ``ff_n40C_1v95``. The check
-covers every port of the groups ``disc_hit``, ``view_trig``, ``rd_*``,
-``ring_*`` and ``scan_*``, for rising and falling data:
+``CORNER`` stands for ``ss_100C_1v60`` and ``ff_n40C_1v95``. ``make
+port_model-75mhz`` and ``make port_model-82mhz`` run the check at each grade's
+period, against the one model that serves both. The check covers every port of
+the groups ``disc_hit``, ``view_trig``, ``rd_*``, ``ring_*`` and ``scan_*``,
+for rising and falling data:
 
 .. list-table::
    :header-rows: 1
@@ -335,4 +468,5 @@ lacks, and on any line of the model it cannot parse. ``rst_n`` and
 ``ring_rst_n`` are left out, because both resets are asserted asynchronously
 in ``func`` and the constraints bound them by a maximum delay without a clock.
 The report goes to ``$(BUILD)/port_model/port_model.rpt``, or to
-``PORT_MODEL_OUT``.
+``PORT_MODEL_OUT``, and the grade targets write to
+``$(BUILD)/port_model_75mhz`` and ``$(BUILD)/port_model_82mhz``.

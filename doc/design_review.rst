@@ -126,3 +126,102 @@ requirement was eased. Every test named passes at commit 75d3fe6.
      - Strip FIFOs of 8 entries (queue model: none lost in 60 workloads at
        0.75 load, none in 40 at 0.80).
      - queue model, bench run test=workload (lost counts over 20 views)
+
+Review of the 82.5 MHz plan
+---------------------------
+
+The plan for the 82.5 MHz speed grade (12.121 ns) was reviewed in the same
+way before the work began. Each fault below was shown with a failing case at
+12.121 ns, and the specification holds its fix. No register stage was added,
+so the five-cycle latency and the port cycles stay those of release 1.0, and
+no requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 31 27 27
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SG-1
+     - high
+     - The path from ``evt_valid`` of ``u_sg0`` to
+       ``u_view_control.in_flight`` would keep about -0.09 ns. It runs through
+       the transfer count and a ripple of five full adders (4.9 ns at ss). The
+       top already used 10.316 ns of the 10.9 ns event budget, so a 9.7 ns
+       budget could not be met. A plain register stage would move the view
+       boundary.
+     - The in-flight count is formed by selection. The registered count less
+       the bank writes is summed first with each transfer count from 0 to 7,
+       and the transfer count only selects one sum. No stage was added.
+     - ``make budgets-82mhz``, top sign-off at 82.5 MHz, the locked bench at
+       12.121 ns
+   * - SG-2
+     - medium
+     - The ``rst_n`` budget of 8.4 ns leaves the enable of the configuration
+       clock gate at about -0.002 ns.
+     - Input delay of 8.0 ns at 82.5 MHz, which leaves the top 6.0 ns for the
+       reset net.
+     - partition sign-off at 82.5 MHz (clock gating check), ``make
+       budgets-82mhz``
+   * - SG-3
+     - medium
+     - Moving the edge pins to shorten the boundary compare breaks the fixed
+       pins and would shorten the tightest hold path (DR-5).
+     - Budget only, with no RTL or pin change. Outputs 9.7 ns at 82.5 MHz,
+       inputs 2.5 ns at both grades.
+     - partition sign-off, ``make lef_check``, flat timing at ss and ff
+   * - SG-4
+     - high
+     - A placement region for a bank's whole pipeline would pull the read data
+       register away from ``dout1``, where the half-cycle read leaves no room
+       for a longer wire.
+     - Regions for the update stage only, beside the write port, on all eight
+       banks. The request and read data registers stay free.
+     - top placement check (``make check-count_core``), top sign-off at
+       82.5 MHz, the bank table, the locked bench's forwarding runs
+   * - SG-5
+     - medium
+     - A register stage on ``view_trig`` moves the view boundary by one cycle.
+     - None. ``view_trig`` keeps its path of release 1.0.
+     - the locked bench's trigger and reset runs
+
+The review left one point open, whether the crossings that one ``clk`` period
+bounds still hold at the shorter period. The worst-path excerpts (``make
+worst-paths``) now count the endpoints of these crossings at each grade, and
+all of them keep positive slack. The table gives the counts at 12.121 ns.
+
+.. list-table:: Crossings bounded by one ``clk`` period, setup at ss, 12.121 ns
+   :header-rows: 1
+   :widths: 22 26 22 30
+
+   * - Level
+     - Direction
+     - Endpoints
+     - Worst slack (ns)
+   * - ``strip_group``
+     - ``clk`` to ``ring_clk``
+     - 36
+     - +2.276
+   * - ``strip_group``
+     - ``ring_clk`` to ``clk``
+     - 165
+     - +10.522
+   * - ``count_core``
+     - ``clk`` to ``ring_clk``
+     - 37
+     - +6.358
+   * - ``count_core``
+     - ``ring_clk`` to ``clk``
+     - 1
+     - +10.551
+
+On the 82.5 MHz layout these checks passed: ``make budgets-75mhz`` and
+``make budgets-82mhz``, ``make lef_check``, ``make check-count_core``, flat
+timing at both grades, and the locked bench at 12.121 ns (all eleven runs).
+``make budgets-82mhz`` failed on the event port before the SG-1 fix, with
+9.765 ns used of 9.7 ns. The partition's sign-off passed at both grades
+before the SG-1 change, and its run after that change is not recorded here. The top's sign-off at either grade is not recorded here yet, and
+neither is a bank table of the layout with the SG-1 change.

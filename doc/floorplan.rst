@@ -10,11 +10,16 @@ middle band with the crossbar and the bank pipelines, and the set B row. The
 readout leaves on the east edge, and the clock, trigger, ring and test ports
 enter on the west.
 
-The figures come from the layout run of commit 5d29a74 (``make
+Release 1.0's figures come from the layout run of commit 5d29a74 (``make
 layout-strip_group layout-count_core``), whose partition budgets give the
 top's wires their share. The outlines, the stack, the macro placement and the
 grid are those of the earlier signed-off runs (commit b605ca0). The
 specification, section 'Floorplan', derives the sizes.
+
+The 82.5 MHz layout of commit 6f16d4a serves both speed grades. It is built
+with the 82.5 MHz constraints and keeps release 1.0's outlines, stack, macro
+placement, grid and pins. It adds the update-stage regions below. Figures
+that this note does not mark as the 82.5 MHz layout's are release 1.0's.
 
 Outlines and stack
 ------------------
@@ -82,27 +87,65 @@ of the planned 100 um.
 
 .. list-table:: Results of the layout runs
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 18 26 18 19 19
 
    * - Level
+     - Layout, ``clk`` period
      - Utilisation
      - Setup slack at ss, ``func``
      - Hold slack at ff, ``func``
    * - ``strip_group``
+     - release 1.0, 13.333 ns
      - 50%
      - +0.772 ns
      - +0.127 ns
+   * - ``strip_group``
+     - 82.5 MHz, 12.121 ns
+     - 50%
+     - +0.171 ns
+     - +0.131 ns
    * - ``count_core``
+     - release 1.0, 13.333 ns
      - 78%, macros included
      - +0.267 ns
      - +0.087 ns
+   * - ``count_core``
+     - 82.5 MHz, 12.121 ns
+     - 77%, macros included
+     - +0.568 ns
+     - +0.099 ns
 
 The slacks are from the extracted final reports (``make report-strip_group``
-and ``make final_report-count_core``). The router reported no violations and
-no antenna violations at either level. The top's worst setup path ends at
-``din0`` of A1 and keeps its 0.267 ns beyond the 1.0 ns macro margin. Every SRAM
-path figure rests on the macro's typical-only Liberty view, derated by 10%, and
-is an estimate (DR-7).
+and ``make final_report-count_core``). The 82.5 MHz partition's setup slack is
+under the flow constraints. Its repair at 12.121 ns brought it to 249,472 um2
+of cells in its 497,322 um2 core. In release 1.0 the router reported no
+violations and no antenna violations at either level, and the top's worst
+setup path ended at ``din0`` of A1 and kept its 0.267 ns beyond the 1.0 ns
+macro margin. The 82.5 MHz top's worst setup path runs from ``rd_ready`` into
+the output FIFO and is set by the port's budget, and the section
+'Update-stage regions' gives its worst ``din0`` path. Every SRAM path figure
+rests on the macro's typical-only Liberty view, derated by 10%, and is an
+estimate (DR-7).
+
+Flat timing over both levels of the 82.5 MHz layout (``make flat-timing-82mhz``
+and ``make flat-timing-75mhz``) gives these worst slacks.
+
+.. list-table:: Flat timing of the 82.5 MHz layout
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Mode
+     - Setup at 82.5 MHz
+     - Setup at 75 MHz
+     - Hold at ff
+   * - ``func``
+     - +0.422 ns
+     - +1.634 ns
+     - +0.103 ns
+   * - ``shift``, 40 ns at both grades
+     - +12.904 ns
+     - +12.904 ns
+     - +0.103 ns
 
 Macro placement
 ---------------
@@ -157,6 +200,92 @@ for the crossbar. A soft blockage covers each of the four SRAM channels, so
 the placer keeps logic out of them and leaves their tracks to the write and
 read address wires. Tap cells stand every 14 um in both levels.
 
+Update-stage regions
+--------------------
+
+In the 82.5 MHz layout each bank's update stage lies in a placement region
+beside its write port (SG-4). The floorplan script finds the members from the
+macro's pins. They are the bank's ``update_*`` and ``forward_*`` registers and
+every logic cell in the fan-in cone of ``din0``, ``wmask0``, ``addr0``,
+``csb0`` and ``web0`` back to registers. The request and read data registers
+stay free, so that they stay by ``addr1`` and ``dout1`` on the middle band's
+side, because the half-cycle read has no room for a longer wire.
+
+A region runs from the macro's west edge to 20 um past its last ``din0`` pin,
+316.18 um in all. It is 10 rows (27.2 um) high and stands 2 rows (5.44 um)
+from the macro edge, under set A in the south channel and over set B in the
+north strip. Its height comes from the members' area at 40% fill, so that
+repair buffers and clock tree leaves find room beside them. The script stops
+if a region would take more than half its band, measured from the region's
+edge nearer the macro. In the north strip that limit is 28.37 um, so a set B
+region one row taller would stop the floorplan.
+
+.. list-table:: Update-stage regions of the 82.5 MHz layout, members at the floorplan
+   :header-rows: 1
+   :widths: 10 24 24 14 14 14
+
+   * - Bank
+     - x (um)
+     - y (um)
+     - Band
+     - Cells
+     - Area (um2)
+   * - A0
+     - 20.24 to 336.42
+     - 758.88 to 786.08
+     - south channel
+     - 306
+     - 3,239
+   * - A1
+     - 763.60 to 1,079.78
+     - 758.88 to 786.08
+     - south channel
+     - 314
+     - 3,274
+   * - A2
+     - 1,696.02 to 2,012.20
+     - 758.88 to 786.08
+     - south channel
+     - 296
+     - 3,261
+   * - A3
+     - 2,439.38 to 2,755.56
+     - 758.88 to 786.08
+     - south channel
+     - 301
+     - 3,288
+   * - B0
+     - 20.24 to 336.42
+     - 1,828.22 to 1,855.42
+     - north strip
+     - 293
+     - 3,222
+   * - B1
+     - 763.60 to 1,079.78
+     - 1,828.22 to 1,855.42
+     - north strip
+     - 302
+     - 3,311
+   * - B2
+     - 1,696.02 to 2,012.20
+     - 1,828.22 to 1,855.42
+     - north strip
+     - 298
+     - 3,298
+   * - B3
+     - 2,439.38 to 2,755.56
+     - 1,828.22 to 1,855.42
+     - north strip
+     - 292
+     - 3,268
+
+The top's floorplan check (``make check-count_core``) holds each region to
+the write side of its macro and each member inside it. In the routed top it
+finds 220 to 256 members per region and none outside. At 12.121 ns the worst
+``din0`` path (B0) keeps +0.761 ns with the regions, where it kept +0.218 ns
+without them (``make final_report-count_core``, estimates on the typical-only
+SRAM model).
+
 Pins
 ----
 
@@ -198,6 +327,14 @@ Pins
      - met3
      - ``rd_data``, ``rd_valid``, ``rd_last`` and ``rd_ready`` within the
        middle band
+
+Release 1.0 left the top's ``rst_n``, ``view_trig``, ``rd_*``, ``ring_*`` and
+``scan_*`` ports to the pin placer within these bands. Once the netlist
+changed, the placer moved 54 of them, so the pin stage now puts each of these
+ports at its release 1.0 position, read from a table written from that
+release's LEF. ``make lef_check`` compares both levels' LEFs with release
+1.0's tables (size, pin names, directions, layers, shapes and obstructions),
+and it passes on the 82.5 MHz layout.
 
 Power grid
 ----------
@@ -361,17 +498,15 @@ into that stage, every branch of those nets included, and the loop sums all
 five stages. The first column is shared by the two banks of a lane, which take
 their events from the same VOQs. Inside the partitions the event port has a
 wire of its own, which this table leaves out. The figures come from the routed
-top of commit 5d29a74 (``make bank-table``, which runs
-scripts/bank_table.tcl), and runs/bank_table.txt keeps its report. The latency
-is the one that the testbench's latency run measured in sign-off's bench check
-on the working tree after commit 8c84961 (``signoff run
-signoff/count_core.toml --only lock,design,bench``). Neither the RTL nor the
-testbench's latency run has changed since. That run sends the event of each
-bank from the partition in the last column. The longest loops are those of A3
-and B3 (6.1 mm each) and A0 (5.8 mm), and every bank writes 5 cycles after the
-event port.
+top of commit 5d29a74, release 1.0 at 13.333 ns (``make bank-table``, which
+runs scripts/bank_table.tcl). The latency is the one that the testbench's
+latency run measured in sign-off's bench check on the working tree after
+commit 8c84961 (``signoff run signoff/count_core.toml --only
+lock,design,bench``). That run sends the event of each bank from the partition
+in the last column. The longest loops are those of A3 and B3 (6.1 mm each) and
+A0 (5.8 mm), and every bank writes 5 cycles after the event port.
 
-.. list-table:: Setup slack of each stage at ss, functional mode (ns)
+.. list-table:: Setup slack of each stage at ss, functional mode, release 1.0 at 13.333 ns (ns)
    :header-rows: 1
    :widths: 10 18 18 18 18 18
 
@@ -442,10 +577,20 @@ worst setup path (run record 'Worst paths of the routed layout'). Note that
 the sums are longer than the distances between the registers, because they
 follow the routes and count every branch.
 
+``make bank-table`` now writes one table per grade from the routed top, with
+that grade's ``clk`` period, into runs/bank_table_75mhz.txt and
+runs/bank_table_82mhz.txt. It takes the latency from the latency run of that
+grade's sign-off bench check and refuses a bench log of the other grade.
+``make worst-paths`` likewise writes runs/worst_paths_LEVEL_GRADE.txt for
+each level and grade. Only the excerpt at the layout's grade, 82.5 MHz, is
+compared with the final report.
+
 The testbench's latency run measures the latency at the ports. It sends one
 isolated hit for each of the eight banks in turn and triggers a view swap just
 after it, so that the event is the last of its view. The readout then starts
 at a fixed distance from the counter write (``rd_valid`` of the first word
 follows the write by 5 cycles), so the first word's edge gives the write edge.
 The run prints ``FIGURE incr_latency_max``, which sign-off holds to at most 5.
-It printed 5 in the bench run named above, and 5 cycles for every bank.
+It printed 5 in the bench run named above, and 5 cycles for every bank. The
+in-flight count change of the 82.5 MHz grade adds no register stage, and the
+locked bench passes at 12.121 ns with the same limit.

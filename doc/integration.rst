@@ -11,11 +11,41 @@ the east edge goes to the chip's serializer, and the clock, trigger, ring and
 test ports enter on the west edge. The interface description gives every
 port's function, and the floorplan note the layout inside the block.
 
-The figures in these notes come from the layout run of commit 5d29a74
-(``make layout-strip_group layout-count_core handoff``), unless a figure names
-another run. That run was made on the working tree before the commit, so
-``MANIFEST.tsv`` marks its files ``167a9f9-dirty``. Later commits changed no
-input of the layout, and the README names the commit of the release.
+Release 1.0 was signed off at 75 MHz on the layout run of commit 5d29a74
+(``make layout-strip_group layout-count_core handoff``). That run was made on
+the working tree before the commit, so ``MANIFEST.tsv`` marks its files
+``167a9f9-dirty``, and the README names the commit of the release. The block
+now comes in two speed grades from one layout, which commit 6f16d4a builds
+with the 82.5 MHz constraints. Figures in these notes are release 1.0's unless
+they are marked as the 82.5 MHz layout's.
+
+Speed grades
+------------
+
+The grades differ in the period of ``clk`` in ``func`` and in the constraints
+that follow from it. ``make signoff`` judges each level under the
+configurations of both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 36 30
+
+   * - Grade
+     - ``clk`` in ``func``
+     - Sign-off configurations
+     - Hand-off constraints in ``func``
+   * - 75 MHz
+     - 13.333 ns
+     - ``signoff/strip_group.toml``, ``signoff/count_core.toml``
+     - ``count_core_func_75mhz.sdc``
+   * - 82.5 MHz
+     - 12.121 ns
+     - ``signoff/strip_group_82mhz.toml``, ``signoff/count_core_82mhz.toml``
+     - ``count_core_func_82mhz.sdc``
+
+Both grades share ``count_core_shift.sdc`` and all the other views of the
+hand-off. Time the block with the functional constraints of the grade you
+run. The top's port budgets are the same at both grades.
 
 Hand-off views
 --------------
@@ -50,20 +80,23 @@ make target.
      - the parasitics of the final reports, extracted with the largest and
        the smallest RC rules. Read the partition's file with ``-path`` once for
        each of ``u_sg0`` to ``u_sg3``.
-   * - ``count_core_func.sdc``, ``count_core_shift.sdc``
-     - constraints of each mode that need no other file
+   * - ``count_core_func_75mhz.sdc``, ``count_core_func_82mhz.sdc``
+     - functional constraints of each speed grade that need no other file
+   * - ``count_core_shift.sdc``
+     - shift-mode constraints for both grades, which need no other file
 
 You can time the core in two ways. Flat timing reads both netlists and all
-five parasitics files with the constraints, which is what ``make
-flat-timing`` does. Timing by model reads ``count_core.lef`` and the
-``count_core`` Liberty. The model was written from the functional
-constraints, so it holds no shift-mode arcs, and it leaves out exceptions
-given with ``-through`` or ``-to``. ``make port_model`` compares its arcs
-with flat timing for every port group at ss and ff, and the largest
-difference was 8 ps (run record 9). The model's setup and hold arcs carry the
-5% derates, and its clock-to-output arcs carry none. Time the chip with the
-same 5% cell and net derates, so that your timer derates the output arcs as
-the flat run does.
+five parasitics files with the constraints, which is what ``make flat-timing``
+does. Timing by model reads ``count_core.lef`` and the ``count_core`` Liberty.
+The model was written from the functional constraints, so it holds no
+shift-mode arcs, and it leaves out exceptions given with ``-through`` or
+``-to``. ``make port_model`` compares its arcs with flat timing for every port
+group at ss and ff. In release 1.0 the largest difference was 8 ps (run
+record 9). On the 82.5 MHz layout the one model passes the check at both
+grades (``make port_model-75mhz`` and ``make port_model-82mhz``). The model's
+setup and hold arcs carry the 5% derates, and its clock-to-output arcs carry
+none. Time the chip with the same 5% cell and net derates, so that your timer
+derates the output arcs as the flat run does.
 
 Placement and pins
 ------------------
@@ -109,8 +142,10 @@ and each partition serves 8 strips.
      - ``rd_data[31:0]``, ``rd_valid``, ``rd_last``, ``rd_ready``
      - y 1,241 to 1,358
 
-The LEF gives each pin's exact shape. The west and east pins are placed by
-the layout run within these bands, so their order can change between runs.
+The LEF gives each pin's exact shape. Both grades keep the pins of release
+1.0, so a chip floorplan made with release 1.0's abstract still fits. ``make
+lef_check`` compares both levels' LEFs with release 1.0's in size, pins,
+directions, layers, shapes and obstructions.
 
 Keep-outs and routing layers
 ----------------------------
@@ -136,21 +171,27 @@ edges and needs no feed. No met4 strap reaches a die edge.
 The requirements allow a static IR drop of 3% per rail with each SRAM taken at
 4 mW. The two levels' drops add, so the top's grid may lose 2% and each
 partition's grid 1%. Fed at the strap ends on the sign-off's workload
-(179.95 mW at the typical corner), the top's grid lost 0.547% (9.85 mV on
-``VDD``) and a partition's 0.015%, or 0.562% of the 3% in all (run record 8).
-Each net carries about 100 mA, half through each edge, and one strap end
-carries at most 4.2 mA. The chip's ring must hold the supply at the strap ends
+(179.95 mW at the typical corner), the top's grid of release 1.0 lost 0.547%
+(9.85 mV on ``VDD``) and a partition's 0.015%, or 0.562% of the 3% in all
+(run record 8). Each net carries about 100 mA at 75 MHz, half through each
+edge, and one strap end carries at most 4.2 mA.
+
+Sign-off runs the workload at the grade's ``clk`` period, so the power rises
+with the grade. On the 82.5 MHz layout a partition takes 24.59 mW at 75 MHz
+and 26.99 mW at 82.5 MHz. The drop is judged against the same shares at both
+grades. These notes give no top-level power, drop or strap current for the
+82.5 MHz layout yet. The chip's ring must hold the supply at the strap ends
 within its own budget, which lies outside the core's 3%.
 
 Clock
 -----
 
-``clk`` runs at 75 MHz in ``func`` and 25 MHz in ``shift``, and ``ring_clk``
-at 20 MHz in both, asynchronous to ``clk``. ``clk`` enters at the west pin
-and reaches every flop and SRAM clock pin of both levels through the block's
-own tree.
+``clk`` runs at 75 MHz or 82.5 MHz in ``func``, by speed grade, and 25 MHz in
+``shift``, and ``ring_clk`` at 20 MHz in both, asynchronous to ``clk``.
+``clk`` enters at the west pin and reaches every flop and SRAM clock pin of
+both levels through the block's own tree.
 
-.. list-table:: Clock arrival after the ``clk`` pin, flat timing without derates
+.. list-table:: Clock arrival after the ``clk`` pin, flat timing without derates, release 1.0
    :header-rows: 1
    :widths: 40 30 30
 
@@ -167,13 +208,17 @@ own tree.
      - 3.252 to 3.582 ns
      - 1.250 to 1.309 ns
 
-The requirements cap the insertion delay at 6.0 ns and the skew at 0.7 ns.
+On the 82.5 MHz layout the ``clk`` flops and SRAM clock pins see at most
+5.493 ns at ss, with a spread of 0.370 ns (``make flat-timing-82mhz``). The
+requirements cap the insertion delay at 6.0 ns and the skew at 0.7 ns.
 The front-end latches and the serializer hang on the same root as the core,
 and the port budgets count from the mean clock arrival at the core's
 registers, not from the ``clk`` pin. The hand-off constraints name the
 register whose arrival lies nearest that mean as the reference pin of every
-port delay. Its clock arrives 4.81 ns after the ``clk`` pin at ss and 1.76 ns
-at ff (midway between the early and late arrivals with the 5% derates).
+port delay. In release 1.0 its clock arrives 4.81 ns after the ``clk`` pin at
+ss and 1.76 ns at ff (midway between the early and late arrivals with the 5%
+derates). The hand-off constraints of the 82.5 MHz layout name that layout's
+reference register, whose arrival these notes do not give yet.
 Balance the branch of the front-end latches and of the serializer to these
 arrivals, because any offset between them and the core adds to or takes from
 the port budgets.
@@ -219,15 +264,15 @@ assertion to one ``clk`` period (``rst_n``) and 20 ns (``ring_rst_n``), and the
 block's synchronisers time the release. In ``shift`` the synchronisers are
 bypassed, and the resets are timed as ordinary inputs.
 
-``make sdc_check-count_core`` times the routed block with the hand-off
-constraints and with the working ones, and fails when any endpoint's slack
-differs by more than 1 ps. A timer that chooses its reference register anew
-for each corner alone can read port-path slack far from these constraints.
-Timed at ss alone, the working constraints gave slack up to 308 ps away from
-the hand-off file (``scan_out[5]``, and 168 ps on the hold of the readout
-port), in a session of flow/common/handoff_sdc.tcl with ``SDC_CORNERS=ss``
-for each file, compared by scripts/compare_slack.py. Keep the reference pin
-that the files name.
+``make sdc_check-count_core`` times the routed block with each of the three
+hand-off files and with the working constraints at that file's period, and
+fails when any endpoint's slack differs by more than 1 ps. A timer that
+chooses its reference register anew for each corner alone can read port-path
+slack far from these constraints. Timed at ss alone, the working constraints
+gave slack up to 308 ps away from the hand-off file (``scan_out[5]``, and
+168 ps on the hold of the readout port), in a session of
+flow/common/handoff_sdc.tcl with ``SDC_CORNERS=ss`` for each file, compared by
+scripts/compare_slack.py. Keep the reference pin that the files name.
 
 Reset sequence
 --------------

@@ -32,7 +32,7 @@ port except the ring ports gets 10 ns in and out, and the ring ports keep
      - 1
      -
      - clock
-     - core clock, 75 MHz in ``func``, 25 MHz in ``shift``
+     - core clock, 75 MHz or 82.5 MHz in ``func`` by speed grade, 25 MHz in ``shift``
    * - ``rst_n``
      - in
      - 1
@@ -135,8 +135,10 @@ Partition ports
 ---------------
 
 Budgets are the partition's input and output delays in ns in ``func``, with
-a minimum of 0 unless stated. In ``shift`` the ring ports keep 20 ns, and
-every other port gets 10 ns in and out against the 40 ns clock.
+a minimum of 0 unless stated. Where the two speed grades differ, the 75 MHz
+figure comes first and the 82.5 MHz one second. In ``shift`` the ring ports
+keep 30 ns, and every other port gets 25 ns in and out against the 40 ns
+clock, since the top's wire takes its share of the top's 20 ns and 10 ns.
 
 .. list-table::
    :header-rows: 1
@@ -158,13 +160,13 @@ every other port gets 10 ns in and out against the 40 ns clock.
      - in
      - 1
      - ``clk``
-     - release in 6.4
+     - release in 8.4 or 8.0, min 1.0
      - synchronised core reset (asynchronous assertion)
    * - ``ring_rst_n``
      - in
      - 1
      - ``ring_clk``
-     - release in 20
+     - release in 30
      - synchronised ring reset (asynchronous assertion)
    * - ``scan_en``
      - in
@@ -189,7 +191,7 @@ every other port gets 10 ns in and out against the 40 ns clock.
      - in
      - 384
      - ``clk``
-     - in 5.1
+     - in 6.7
      - bit 4c+k is threshold k of local channel c
    * - ``edge_w_in``, ``edge_e_in``
      - in
@@ -202,19 +204,19 @@ every other port gets 10 ns in and out against the 40 ns clock.
      - out
      - 36
      - ``clk``
-     - out 10.9
+     - out 10.9 or 9.7
      - capture codes of strip 0 (west) and strip 7 (east), from flops
    * - ``evt_valid``
      - out
      - 1
      - ``clk``
-     - out 10.9
+     - out 10.9 or 9.7
      - ``evt_data`` holds an event, from a flop
    * - ``evt_data``
      - out
      - 10
      - ``clk``
-     - out 10.9
+     - out 10.9 or 9.7
      - {local strip[2:0], segment[3:0], bin[2:0]}, from flops
    * - ``evt_ready``
      - in
@@ -232,19 +234,19 @@ every other port gets 10 ns in and out against the 40 ns clock.
      - in
      - 1
      - ``ring_clk``
-     - in 20
+     - in 30
      - serial data from the node before
    * - ``ring_shift``, ``ring_upd``
      - in
      - 1
      - ``ring_clk``
-     - in 20
+     - in 30
      - as at the top
    * - ``ring_sdo``
      - out
      - 1
      - ``ring_clk``
-     - out 20
+     - out 30
      - bit 0 of the node's shift register
 
 The top connects ``disc_hit[384p+383:384p]`` to partition p, and

@@ -8,9 +8,9 @@ Design
 The counting core turns the discriminator outputs of a 384-channel edge-on
 silicon detector (32 strips of 12 depth segments, four thresholds each) into
 photon counts. It samples all 1,536 discriminator bits at every rising edge of
-``clk`` (75 MHz), forms one event per photon and counts it in one of eight
-bins of its channel, four energy levels each counted clean or merged. One
-view is read out while the next is counted.
+``clk`` (75 MHz, or 82.5 MHz in the faster speed grade), forms one event per
+photon and counts it in one of eight bins of its channel, four energy levels
+each counted clean or merged. One view is read out while the next is counted.
 
 Four partitions ``strip_group`` (``u_sg0`` to ``u_sg3``) serve 8 strips each,
 partition p the global strips 8p to 8p+7. A partition encodes each channel's
@@ -381,11 +381,12 @@ of the clear and the readout (DR-2).
 
 The read is the critical path, and its figures are estimates on a
 typical-only model (DR-7). The read data follows the falling edge, leaving
-half a period (6.67 ns). Setup uncertainty (0.4 ns), the 1.0 ns macro margin
-of the requirements, section 4, clock skew (0.7 ns) and setup leave about
-4.4 ns for the read and the wire. The macro's only Liberty view, typical at
-25 C, gives 0.4 to 0.5 ns, and a sibling macro characterised at 100 C gives
-5.9 to 7.8 ns, which would not fit. No kit view allows a better check.
+half a period (6.67 ns at 75 MHz, 6.06 ns at 82.5 MHz). Setup uncertainty
+(0.4 ns), the 1.0 ns macro margin of the requirements, section 4, clock skew
+(0.7 ns) and setup leave about 4.4 ns at 75 MHz and 3.8 ns at 82.5 MHz for
+the read and the wire. The macro's only Liberty view, typical at 25 C, gives
+0.4 to 0.5 ns, and a sibling macro characterised at 100 C gives 5.9 to
+7.8 ns, which would fit at neither grade. No kit view allows a better check.
 
 View swap
 ---------
@@ -404,6 +405,12 @@ Each view tag has an in-flight count, incremented at each VOQ write and
 decremented at each SRAM write. The old set is released at the first edge
 d >= B at which its count is zero, d = max(B, w+1) for the last old-tag write
 at w.
+
+The number of VOQ writes in a cycle comes from the event ports late in the
+cycle. The count less that cycle's SRAM writes is therefore formed first,
+with each sum that 0 to 7 writes can make, and the number of VOQ writes only
+selects one of them (SG-1). No register stage lies in this path, so d is the
+same at both speed grades.
 
 A trigger sampled during a drain, a readout or the clear is held. It takes
 effect as if sampled at the edge of the readout's last zero write, or of the
@@ -461,9 +468,10 @@ by t+20, and d <= t+21 at any load.
      - 1,538
      - 1,559
 
-The minimum trigger period is therefore 1,559 cycles (20.79 us) with
-``rd_ready`` high, and the workload triggers no faster. The last word leaves
-at d+1540, before the next view's first word (d+1544 at the earliest).
+The minimum trigger period is therefore 1,559 cycles (20.79 us at 75 MHz,
+18.90 us at 82.5 MHz) with ``rd_ready`` high, and the workload triggers no
+faster. The last word leaves at d+1540, before the next view's first word
+(d+1544 at the earliest).
 
 Clear after reset
 ~~~~~~~~~~~~~~~~~
@@ -522,7 +530,7 @@ when it starts, so do not shift until it has started.
 
 A held word is stable from before its request rises until the acknowledge
 returns, so the crossing paths are constrained to a maximum delay of one
-``clk`` period (13.3 ns) without a hold check.
+``clk`` period of the speed grade without a hold check.
 
 Resets
 ------
@@ -638,12 +646,36 @@ the new map.
 Clocks and modes
 ----------------
 
-``clk`` runs at 75 MHz (13.333 ns) in ``func`` and at 25 MHz (40 ns) in
-``shift``. ``ring_clk`` runs at 20 MHz (50 ns) in both. The two are
-asynchronous and meet only in the ring crossings and the reset synchronisers.
-``scan_mode`` is static, 1 in ``shift`` and 0 in ``func``. Setup uncertainty
-is 0.4 ns and hold uncertainty 50 ps. Timing is closed at ss, 1.60 V, 100 C,
-and hold also at ff.
+The core has two speed grades, set by the period of ``clk`` in ``func``.
+
+.. list-table:: Speed grades
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Grade
+     - ``clk`` in ``func``
+     - Sign-off configurations
+   * - 75 MHz, the first grade
+     - 13.333 ns
+     - ``signoff/strip_group.toml``, ``signoff/count_core.toml``
+   * - 82.5 MHz
+     - 12.121 ns
+     - ``signoff/strip_group_82mhz.toml``, ``signoff/count_core_82mhz.toml``
+
+``clk`` runs at 25 MHz (40 ns) in ``shift`` at both grades. ``ring_clk`` runs
+at 20 MHz (50 ns) in both modes. The two are asynchronous and meet only in the
+ring crossings and the reset synchronisers. ``scan_mode`` is static, 1 in
+``shift`` and 0 in ``func``. Setup uncertainty is 0.4 ns and hold uncertainty
+50 ps. Timing is closed at ss, 1.60 V, 100 C, and hold also at ff.
+
+One layout serves both grades. It is built with the 82.5 MHz constraints, and
+``make signoff`` judges each level under both configurations. Both grades read the same
+constraint files, which take the functional period from the variable
+``func_period`` that sign-off sets, or else from the environment variable
+``FUNC_PERIOD``, and default to 12.121 ns. Any other period stops them with an
+error. The grade also sets the partition budgets that Timing budgets lists.
+The clock caps, the IR drop shares and the port budgets of the top are the
+same at both grades.
 
 Floorplan
 ---------
@@ -686,11 +718,19 @@ blockages. Each channel carries about 55 wires (one macro's 48 write wires and
 its neighbour's 7 read address wires) against about 130 met2 and 65 met4
 tracks.
 
+Each bank's update stage is held in a placement region beside its write port,
+under set A in the south channel and over set B in the north strip (SG-4).
+The stage is the bank's update and forwarding registers and the logic that
+feeds the write port. The request and read data registers stay free, so they
+stay by ``addr1`` and ``dout1`` on the middle band's side. The floorplan note
+gives the regions.
+
 A partition has its ``disc_hit`` pins on its south edge above the top's, and
 ``edge_e_out[i]`` level with ``edge_w_in[i]`` (and ``edge_e_in[i]`` with
 ``edge_w_out[i]``), so boundary wires cross straight. Its other pins are on its
 north edge near the centre. The top has ``clk``, the resets, ``view_trig``,
 the ring and the test ports on the west edge and the readout port on the east.
+Both levels keep the pins of release 1.0 at both grades.
 
 Clocking
 --------
@@ -709,7 +749,7 @@ ss, within 0.7 ns of skew. The top's tree builder works to a skew bound of
 0.35 ns, which leaves room in the 0.7 ns for the partitions' own spread and
 for routing. The layout runs give these figures.
 
-.. list-table:: Clock insertion delay, from the layout run of commit 5d29a74
+.. list-table:: Clock insertion delay, from the layout run of commit 5d29a74 (release 1.0)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -738,7 +778,9 @@ for routing. The layout runs give these figures.
      - ``make handoff``
 
 The routed window lies within both caps. Flat timing (``make flat-timing``)
-reads the same window from both levels' netlists and parasitics.
+reads the same window from both levels' netlists and parasitics. On the
+82.5 MHz layout the ``clk`` flops and SRAM clock pins see at most 5.493 ns at
+ss, with a spread of 0.370 ns (``make flat-timing-82mhz``).
 
 Power
 -----
@@ -752,14 +794,15 @@ SRAM is taken at 4 mW over its Liberty power. Sign-off analyses the static
 drop with the workload's activity, with the chip's feed at the west and east
 ends of the met5 straps and, in a partition, at the top's vias onto its met4
 pins. The floorplan note gives the straps' widths and pitches, and the
-integration notes the feed.
+integration notes the feed. Sign-off runs the workload at the grade's ``clk``
+period and holds the drop to the same shares at both grades.
 
 Timing budgets
 --------------
 
 Each path across a partition edge is split between the sending side, the top
 wire and the receiving side, leaving 0.4 ns of setup uncertainty in the
-13.333 ns period. A partition input gets the sending side plus the wire as
+``clk`` period. A partition input gets the sending side plus the wire as
 input delay, and an output gets the wire plus the receiving side as output
 delay. The control inputs (``evt_ready`` and ``run``) leave top flops, and
 their wire gets 0.4 ns more for the repeaters that the top inserts on it. The
@@ -769,7 +812,7 @@ the requirements, section 4, listed in the interface description. The note
 'Partition budgets' gives the reason for each partition budget and the check
 that holds the assembled top to them.
 
-.. list-table:: Partition budgets on clk in func (ns)
+.. list-table:: Partition budgets on clk in func at 75 MHz (ns)
    :header-rows: 1
    :widths: 34 9 9 10 22 16
 
@@ -807,6 +850,53 @@ that holds the assembled top to them.
      - 4.7
      - 2.0
      - 6.2
+     - in 6.7
+     - 0
+
+At 82.5 MHz the partition still keeps 2.0 ns to send on its outputs, so their
+output delays shrink with the period. The top's net for the reset release
+gets 6.0 ns instead of 6.4 ns, which leaves the partition's clock gate enable
+enough time (SG-2). The other delays keep their values, so the receiving side
+of each path has 1.212 ns less, and that of the reset 0.8 ns less.
+
+.. list-table:: Partition budgets on clk in func at 82.5 MHz (ns)
+   :header-rows: 1
+   :widths: 34 9 9 10 22 16
+
+   * - Path
+     - Send
+     - Wire
+     - Receive
+     - Partition delay
+     - Minimum delay
+   * - boundary compare, ``edge_*_out`` to ``edge_*_in``
+     - 2.0
+     - 0.5
+     - 9.2
+     - in 2.5, out 9.7
+     - in -0.1 at ff
+   * - event port, ``evt_valid``, ``evt_data``
+     - 2.0
+     - 4.0
+     - 5.7
+     - out 9.7
+     - 0
+   * - ``evt_ready``, ``run``
+     - 2.0
+     - 4.4
+     - 5.3
+     - in 6.4
+     - 0
+   * - ``rst_n`` release
+     - 2.0
+     - 6.0
+     - 3.7
+     - in 8.0
+     - in 1.0
+   * - ``disc_hit``
+     - 4.7
+     - 2.0
+     - 5.0
      - in 6.7
      - 0
 
@@ -870,6 +960,10 @@ shared branch can differ by up to 0.3 ns. The receiving partition times
 0.2 ns outside it and allows the 0.3 ns, and repairs hold on those inputs.
 Flat timing across both levels then checks the real offset. Paths at SRAM pins
 keep 1.0 ns of setup slack at ss beyond the uncertainty and the 10% derate.
+The half-period bound on the read from ``dout1`` names the read data registers
+as its ends. An antenna diode on a ``dout1`` wire otherwise ends a path with no
+capture clock, which reported -0.576 ns in the first layout with the
+update-stage regions.
 The 0.04 ns slew limit of the SRAM address and mask pins is met by no kit
 cell, and the top's sign-off configuration lists it with that reason.
 
@@ -929,7 +1023,9 @@ and a cycle model of this specification predicts every readout word, the
 status fields and the configuration in force. Each run is one line of
 ``tb/runs.txt``. Sign-off's bench check runs them all in the simulator, at the
 top and with the partition as ``u_sg0`` to ``u_sg3``, and its mutant check
-repeats them on each mutant.
+repeats them on each mutant. The bench runs at the ``clk`` period of the grade
+that the configuration names. The locked testbench of release 1.0 passes
+unchanged at 12.121 ns (all eleven runs), and CI runs it at both grades.
 
 .. list-table:: Bench runs
    :header-rows: 1
