@@ -218,10 +218,10 @@ all of them keep positive slack. The table gives the counts at 12.121 ns.
      - 1
      - +10.551
 
-On the 82.5 MHz layout these checks passed: ``make budgets-75mhz`` and
-``make budgets-82mhz``, ``make lef_check``, ``make check-count_core``, flat
-timing at both grades, and the locked bench at 12.121 ns (all eleven runs).
-``make budgets-82mhz`` failed on the event port before the SG-1 fix, with
-9.765 ns used of 9.7 ns. The partition's sign-off passed at both grades
-before the SG-1 change, and its run after that change is not recorded here. The top's sign-off at either grade is not recorded here yet, and
-neither is a bank table of the layout with the SG-1 change.
+On the 82.5 MHz layout of commit 18b3519 the sign-off of both levels passed
+under both grades, and so did ``make budgets-75mhz`` and ``make
+budgets-82mhz``, ``make lef_check``, ``make check-count_core``, flat timing at
+both grades and the locked bench at 12.121 ns (all eleven runs). ``make
+budgets-82mhz`` failed on the event port before the SG-1 fix, with 9.765 ns
+used of 9.7 ns. The bank tables of both grades (``make bank-table``) give a
+latency of 5 cycles at every bank.

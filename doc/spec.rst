@@ -1086,9 +1086,23 @@ of its clock in reset, from an input that is itself held in reset, and no run
 tells that cycle apart at a port. The eleven runs took 12 to 20 s together in
 those checks.
 
+The in-flight count change of the 82.5 MHz grade moved the top's draw. On it
+the top's check catches 30 of 30 mutants at 75 MHz and 29 of 30 at 82.5 MHz,
+and the same 17 of 20 in control logic at both. The survivor at 82.5 MHz
+holds the test enable of ``u_sg1``'s status hold clock gate at 1, so the gate
+stays open in ``func`` and the held status word follows the counters between
+transfers. The ring side copies the word only on the rising synchronised
+request. At 12.121 ns the core edges fall at other points of the 50 ns ring
+period than at 13.333 ns, and no run then reads ``u_sg1``'s status while its
+counters change inside that window. The bench is the locked
+bench of release 1.0 for this grade, so no test was added, and the survivor
+stands as a known gap of the top's bench.
+
 RTL freeze
 ----------
 
 The RTL is frozen at commit 719cb30, which set W to 3. After it, an RTL
 change needs a reason from a report, a review or a failing test, written in
-its commit and in its run record.
+its commit and in its run record. The one change since release 1.0 is the
+in-flight count by selection (SG-1, commit 18b3519), whose reason is the
+event-port budget that ``make budgets-82mhz`` failed by 0.065 ns.

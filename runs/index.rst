@@ -130,13 +130,52 @@ did not reach that figure. The record of each run gives the cause and fix.
      - 0
      - 0
      - partition 50%, top 78% with macros
+   * - 13
+     - count_core at 12.121 ns, no regions, 14d2d72
+     - routed
+     - +0.218
+     - 0
+     - +0.123
+     - 0
+     - 0
+     - 4,509,356 um2 with macros, 78%
+   * - 14
+     - count_core, update-stage regions, 3ca9394
+     - routed, flat timing PASS
+     - +0.131
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 4,510,852 um2 with macros, 78%
+   * - 15
+     - count_core, pins of release 1.0, 6246b87
+     - routed, ``make budgets-82mhz`` FAIL (event port)
+     - +0.249
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 4,504,181 um2 with macros, 77%
+   * - 16
+     - both levels, in-flight count by selection, 18b3519
+     - routed, whole sign-off PASS at both levels under both grades
+     - +0.568
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - partition 50.2%, top 77% with macros
 
 Run 11 times the ECO'd copy under the tightened constraints. Run 12's slacks
 are the top's final reports; the partition's are +0.772 ns and +0.127 ns.
+Runs 13 to 16 are at 12.121 ns, and their slacks are the top's final reports;
+the partition's of run 16 are +0.171 ns and +0.131 ns. The overflow column
+counts what the router left after its passes.
 
 Pictures: count_core_final.png (``make image-count_core TOP_IMAGE_WIDTH=800``, for the
 README) and strip_group_final.png (``make image-strip_group``), both of the
-final databases of run 12.
+final databases of run 16.
 
 Records:
 
@@ -152,3 +191,4 @@ Records:
 - 10_worst_paths.rst: worst paths and SRAM margins of the routed layout, and a 10% faster clock
 - 11_top_eco.rst: the ECO stage on a tightened copy of the top
 - 12_release.rst: the release run of both levels from a clean clone
+- 13_speed_grade.rst: the 82.5 MHz grade on one layout, its regions, pins and event count

@@ -4,19 +4,37 @@ count_core,bench_incr_latency_max,5
 count_core,bench_incr_per_cycle,4
 count_core,bench_lost_counts,0
 count_core,bench_readout_cycles,1536
-count_core,cell_area_um2,158710
+count_core,cell_area_um2,152957
 count_core,core_area_um2,5.81385e+06
 count_core,die_area_um2,5.95809e+06
 count_core,excepted_endpoints,1656
 count_core,exceptions,11
-count_core,hold_slack_ns,0.104743
+count_core,hold_slack_ns,0.112556
 count_core,max_delays_ns,149.332
 count_core,period_ns,13.333
-count_core,power_mw,180.395
-count_core,setup_slack_ns,0.441293
-count_core,synth_cells,7444
+count_core,power_mw,180.858
+count_core,setup_slack_ns,1.86029
+count_core,synth_cells,7569
 count_core,timed_endpoints,17037
-count_core,wire_length_um,1.22483e+06
+count_core,wire_length_um,1.24124e+06
+count_core_82mhz,bench_full_load_views,20
+count_core_82mhz,bench_incr_latency_max,5
+count_core_82mhz,bench_incr_per_cycle,4
+count_core_82mhz,bench_lost_counts,0
+count_core_82mhz,bench_readout_cycles,1536
+count_core_82mhz,cell_area_um2,152957
+count_core_82mhz,core_area_um2,5.81385e+06
+count_core_82mhz,die_area_um2,5.95809e+06
+count_core_82mhz,excepted_endpoints,1656
+count_core_82mhz,exceptions,11
+count_core_82mhz,hold_slack_ns,0.112556
+count_core_82mhz,max_delays_ns,146.302
+count_core_82mhz,period_ns,12.121
+count_core_82mhz,power_mw,195.428
+count_core_82mhz,setup_slack_ns,0.648292
+count_core_82mhz,synth_cells,7569
+count_core_82mhz,timed_endpoints,17037
+count_core_82mhz,wire_length_um,1.24124e+06
 strip_group,bench_full_load_views,20
 strip_group,bench_incr_latency_max,5
 strip_group,bench_incr_per_cycle,4
