@@ -16,7 +16,7 @@ top's wires their share. The outlines, the stack, the macro placement and the
 grid are those of the earlier signed-off runs (commit b605ca0). The
 specification, section 'Floorplan', derives the sizes.
 
-The 82.5 MHz layout of commit 6f16d4a serves both speed grades. It is built
+The 82.5 MHz layout of commit 18b3519 serves both speed grades. It is built
 with the 82.5 MHz constraints and keeps release 1.0's outlines, stack, macro
 placement, grid and pins. It adds the update-stage regions below. Figures
 that this note does not mark as the 82.5 MHz layout's are release 1.0's.

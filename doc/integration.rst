@@ -15,7 +15,7 @@ Release 1.0 was signed off at 75 MHz on the layout run of commit 5d29a74
 (``make layout-strip_group layout-count_core handoff``). That run was made on
 the working tree before the commit, so ``MANIFEST.tsv`` marks its files
 ``167a9f9-dirty``, and the README names the commit of the release. The block
-now comes in two speed grades from one layout, which commit 6f16d4a builds
+now comes in two speed grades from one layout, which commit 18b3519 builds
 with the 82.5 MHz constraints. Figures in these notes are release 1.0's unless
 they are marked as the 82.5 MHz layout's.
 
