@@ -52,9 +52,10 @@ corners lie outside the core. A waypoint may now be farther from the target
 if it sees the target round the macros (commit 6de59c6).
 
 At placement, before routing, the top's worst setup slack after repair was
-+0.523 ns with the regions against +0.452 ns without them, and the layout
-picture showed each update stage as a strip under or over its macro's write
-pins, so the run went on to routing. With both fixes the worst ``din0`` path
++0.523 ns with the regions against +0.452 ns without them, so the run went on
+to routing. The placed picture of run 16 (``make image-count_core``) shows
+each update stage as a strip of cells under set A and over set B, below or
+above the western part of its macro, where the write pins lie. With both fixes the worst ``din0`` path
 rose from +0.218 to +0.827 ns. The
 worst path of the top became ``update_increment`` into the view control's
 in-flight count, +0.131 ns, because the update registers now stand beside
