@@ -166,10 +166,19 @@ did not reach that figure. The record of each run gives the cause and fix.
      - 0
      - 0
      - partition 50.2%, top 77% with macros
+   * - 17
+     - both levels, c3bd9c2, clean clone
+     - release run, SIGNOFF PASS at both levels under both grades
+     - +0.568
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - partition 50.2%, top 77% with macros
 
 Run 11 times the ECO'd copy under the tightened constraints. Run 12's slacks
 are the top's final reports; the partition's are +0.772 ns and +0.127 ns.
-Runs 13 to 16 are at 12.121 ns, and their slacks are the top's final reports;
+Runs 13 to 17 are at 12.121 ns, and their slacks are the top's final reports;
 the partition's of run 16 are +0.171 ns and +0.131 ns. The overflow column
 counts what the router left after its passes.
 
@@ -192,3 +201,4 @@ Records:
 - 11_top_eco.rst: the ECO stage on a tightened copy of the top
 - 12_release.rst: the release run of both levels from a clean clone
 - 13_speed_grade.rst: the 82.5 MHz grade on one layout, its regions, pins and event count
+- 14_release_1_1.rst: the release run of both levels under both grades from a clean clone
