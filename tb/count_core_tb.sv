@@ -2050,7 +2050,7 @@ module count_core_tb;
       config_word_t x [PARTITIONS];
       config_word_t z [PARTITIONS];
       int readout_number;
-      watchdog_ns = 2.0 * clk_half * 110000.0;
+      watchdog_ns = 2.0 * clk_half * 150000.0;
       require("readout words");
       require("readout start edge");
       require("rd_valid low in reset");
@@ -2062,6 +2062,8 @@ module count_core_tb;
       require("status read after ring_rst_n");
       require("status read after both resets");
       require("status read after rst_n");
+      require("status read early after ring_rst_n");
+      require("status read after ring_rst_n at each phase");
       for (int p = 0; p < PARTITIONS; p++) begin
         x[p] = image_x();
         z[p] = image_z();
@@ -2223,9 +2225,9 @@ module count_core_tb;
       end
     endtask
 
-    // One isolated clean level-0 hit per partition every four samples, which the
-    // discard image and the zero word both discard
-    task discard_stream();
+    // One isolated clean level-0 hit per partition every four samples, or every sample,
+    // which the discard image and the zero word both discard
+    task discard_stream(int spacing = 4);
       int j = 0;
       int n = current_edge + 4;
       while (!stop_traffic) begin
@@ -2234,7 +2236,7 @@ module count_core_tb;
           break;
         for (int p = 0; p < PARTITIONS; p++)
           add_hit(n, place(p, j % LOCAL_STRIPS, (5 * j) % SEGMENTS), 1);
-        n += 4;
+        n += spacing;
         j++;
       end
     endtask
@@ -2280,6 +2282,103 @@ module count_core_tb;
     task wait_ring(int cycles);
       repeat (cycles)
         @(negedge ring_clk);
+    endtask
+
+    // Counts as the counters show them after the last clk edge at or before t. A counter
+    // shows a discard two edges after the model counts it at the pending stage.
+    function bit status_shown(real t, output status_t fields);
+      for (int i = status_history.size() - 1; i >= 2; i--)
+        if (status_history[i].at <= t) begin
+          fields = status_history[i - 2].fields;
+          return 1;
+        end
+      return 0;
+    endfunction
+
+    // Pulse ring_rst_n for its minimum length, releasing after a falling ring_clk edge
+    task ring_reset_pulse(output real fall_time, output real release_time);
+      ring_rst_n = 1'b0;
+      fall_time = $realtime;
+      #(200.0);
+      @(negedge ring_clk);
+      #1;
+      ring_rst_n = 1'b1;
+      release_time = $realtime;
+    endtask
+
+    // Status reads after ring resets
+    task status_after_ring_resets();
+      localparam int PHASES = 8;
+      localparam int GAP = 860;
+      status_t seen;
+      status_t held;
+      status_t low;
+      status_t high;
+      real update_time;
+      real fall_time;
+      real release_time;
+      int edge_number;
+      bit ok;
+
+      // Update at the fifth ring_clk edge after the release, which still reads 0
+      stop_traffic = 1;
+      wait_ring(24);
+      model_status(held);
+      #(real'(random.below(1000)) * clk_half / 500.0);
+      ring_reset_pulse(fall_time, release_time);
+      ring_ops.delete();
+      ring_queue_idle(3);
+      status_read_now(update_time, seen);
+      edge_number = ring_edge_after(release_time, update_time);
+      for (int f = 0; f < STATUS_FIELDS; f++)
+        low[f] = 0;
+      check("status read early after ring_rst_n", edge_number == 5 && status_within(seen, low, low) &&
+            held[1] != 0 && held[3] != 0 && held[5] != 0 && held[7] != 0,
+            $sformatf("update at ring_clk edge %0d after the release: %s, before the reset %s", edge_number,
+                      status_text(seen), status_text(held)));
+      $display("[edge %0d] ring_rst_n with the counters held, update at ring_clk edge %0d after it rises: %s (before the reset %s)",
+               current_edge, edge_number, status_text(seen), status_text(held));
+
+      // Reset at eight consecutive phases of the status refresh. A ring reset restarts the
+      // refresh, so resets GAP + i edges after the previous release cover every phase of a
+      // round trip of up to 8 ring_clk cycles. Each falls 1 ns after its edge, and with a
+      // discard in every sample a capture later than the fourth clk edge reads a newer count.
+      stop_traffic = 0;
+      fork
+        discard_stream(1);
+      join_none
+      for (int i = 0; i < PHASES; i++) begin
+        int edges_left = GAP + i - ring_edge_after(release_time, $realtime);
+        real fourth_edge = 0.0;
+        int later = 0;
+        if (edges_left < 20)
+          fail($sformatf("ring reset at phase %0d: only %0d ring_clk edges left", i, edges_left));
+        repeat (edges_left)
+          @(posedge ring_clk);
+        #1;
+        ring_reset_pulse(fall_time, release_time);
+
+        // Update at the eighth ring_clk edge after the release
+        ring_ops.delete();
+        ring_queue_idle(6);
+        status_read_now(update_time, seen);
+        edge_number = ring_edge_after(release_time, update_time);
+        foreach (status_history[j])
+          if (status_history[j].at > fall_time && later < 4) begin
+            later++;
+            fourth_edge = status_history[j].at;
+          end
+        ok = later == 4 && status_shown(fall_time - 16.0 * 2.0 * ring_half, low) && status_shown(fourth_edge, high);
+        check("status read after ring_rst_n at each phase", ok && edge_number == 8 && status_within(seen, low, high),
+              $sformatf("phase %0d, update at ring_clk edge %0d after the release: %s, allowed from %s to %s",
+                        i, edge_number, status_text(seen), status_text(low), status_text(high)));
+        $display("[edge %0d] ring_rst_n at phase %0d of the refresh, update at ring_clk edge %0d: %s (counts shown four clk edges after the fall: %s)",
+                 current_edge, i, edge_number, status_text(seen), status_text(high));
+      end
+      stop_traffic = 1;
+      ring_queue_update();
+      ring_queue_idle(16);
+      wait_applied();
     endtask
 
     task status_near_changes();
@@ -2364,6 +2463,7 @@ module count_core_tb;
       ring_queue_update();
       ring_queue_idle(16);
       wait_applied();
+      status_after_ring_resets();
 
       // Core reset inside a ring reset
       stop_traffic = 1;
