@@ -59,6 +59,20 @@ PARTITION_LIB_SLOW := $(PARTITION_VIEWS)/strip_group_ss_100C_1v60.lib
 PARTITION_LIB_TYPICAL := $(PARTITION_VIEWS)/strip_group_tt_025C_1v80.lib
 PARTITION_LIB_FAST := $(PARTITION_VIEWS)/strip_group_ff_n40C_1v95.lib
 
+# The saturated-increment ECO: the patched copy of the sources and its
+# synthesis in ECO_BUILD, the edited top in ECO_TOP (flow/count_core/eco.mk)
+ECO_BUILD := $(BUILD)/eco
+ECO_SOURCE := $(ECO_BUILD)/src
+ECO_LISTS := $(ECO_BUILD)/lists/strip_group.f $(ECO_BUILD)/lists/count_core.f
+ECO_SYNTH := $(ECO_BUILD)/synth.v
+ECO_TOP := $(BUILD)/count_core_eco
+
+# The top that the hand-off views and the own checks take, release 1.2's ECO
+# layout unless told otherwise
+TOP_SIGNOFF ?= $(ECO_TOP)
+HANDOFF_VIEWS := $(TOP_SIGNOFF)/views
+export TOP_SIGNOFF
+
 include tools/tools.mk
 
 .PHONY: all FORCE help
@@ -232,16 +246,17 @@ $(PARTITION_LIB_FAST): $(PARTITION_VIEWS)/views.inputs
 	$(call write_view,strip_group,$(PARTITION_VIEW_SOURCE),$(SG_SDC),$(LIB_FAST),$(RCX_MIN),$@,$(SG)/logs/views_fast.log)
 
 # Sign-off's early checks under each grade, on the latest placed DEF or else
-# the netlist, each in a folder of its own so that a whole run's report stays
+# the netlist, each in a folder of its own so that a whole run's report stays.
+# The top's are those of the ECO's configurations, on the patched copy's netlist.
 GRADE_CONFIGS_strip_group := signoff/strip_group.toml signoff/strip_group_82mhz.toml
-GRADE_CONFIGS_count_core := signoff/count_core.toml signoff/count_core_82mhz.toml
+GRADE_CONFIGS_count_core := signoff/count_core_eco.toml signoff/count_core_eco_82mhz.toml
 .PHONY: early-strip_group early-count_core
 early-strip_group: $(SG)/placed.odb
 	$(foreach config,$(GRADE_CONFIGS_strip_group),signoff run $(config) --early $(SG)/placed.def \
 	  --out $(BUILD)/early/$(basename $(notdir $(config))) &&) true
 
-early-count_core: $(SYNTH_NETLIST_count_core) $(PARTITION_LEF) $(PARTITION_LIB_SLOW) $(PARTITION_LIB_TYPICAL) $(PARTITION_LIB_FAST)
-	$(foreach config,$(GRADE_CONFIGS_count_core),signoff run $(config) --early $(SYNTH_NETLIST_count_core) \
+early-count_core: $(ECO_SYNTH) $(PARTITION_LEF) $(PARTITION_LIB_SLOW) $(PARTITION_LIB_TYPICAL) $(PARTITION_LIB_FAST)
+	$(foreach config,$(GRADE_CONFIGS_count_core),signoff run $(config) --early $(ECO_SYNTH) \
 	  --out $(BUILD)/early/$(basename $(notdir $(config))) &&) true
 
 # Project checks: equivalence, scan shift and unknown outputs
@@ -309,7 +324,7 @@ $(eval $(call equivalence_rules,equiv_routed,$(EQUIV_ROUTED_NETLIST_strip_group)
 # simulation log keeps.
 # $(call scan_shift_rules,LEVEL,DATABASE,NETLISTS,PARTITION_CHAIN_REPORT)
 SCAN_NETLIST_strip_group ?= $(SG)/final.v
-SCAN_NETLIST_count_core ?= $(BUILD)/count_core/final.v $(SG)/final.v
+SCAN_NETLIST_count_core ?= $(TOP_SIGNOFF)/final.v $(SG)/final.v
 
 define scan_shift_rules
 $(CHECKS)/scan_shift_$(1)/chains.inputs: FORCE $(2) $(4)
@@ -331,17 +346,45 @@ scan_shift_steps-$(1): $(CHECKS)/scan_shift_$(1)/chains.args $(3)
 	@grep -q '^scan shift: PASS' $(CHECKS)/scan_shift_$(1)/simulation.log
 endef
 $(eval $(call scan_shift_rules,strip_group,$(SG)/final.odb,$(SCAN_NETLIST_strip_group),))
-$(eval $(call scan_shift_rules,count_core,$(BUILD)/count_core/final.odb,$(SCAN_NETLIST_count_core),$(CHECKS)/scan_shift_strip_group/chains.rpt))
+$(eval $(call scan_shift_rules,count_core,$(TOP_SIGNOFF)/final.odb,$(SCAN_NETLIST_count_core),$(CHECKS)/scan_shift_strip_group/chains.rpt))
+
+# Bench runs at the faster grade's clk period, in the simulator
+# The period changes only how clk edges fall against ring_clk edges, so the
+# runs repeated here are those whose outcome rests on the crossings between
+# the two clocks and on the resets' timing against them: the trigger and ring
+# update run, both reset runs and the saturated-increment run with its status
+# reads after each reset. The other runs see the same cycles at any period.
+PERIOD_BENCH_RUNS ?= trigger reset_core reset_both ring_length+four_lanes+drain+forwarding+views+field_resets
+PERIOD_BENCH_DIR = $(CHECKS)/bench_period_$*
+
+.PHONY: bench_period-75mhz bench_period-82mhz
+bench_period-75mhz bench_period-82mhz: bench_period-%: $(ECO_BUILD)/src.done
+	@mkdir -p $(PERIOD_BENCH_DIR)
+	@printf '%s\n' $(ECO_SOURCE)/tb/cc_model.sv $(ECO_SOURCE)/tb/count_core_tb.sv > $(PERIOD_BENCH_DIR)/bench.f
+	@status=0; for test in $(PERIOD_BENCH_RUNS); do \
+	  plusargs=$$(grep -e "+test=$$test " $(ECO_SOURCE)/tb/runs.txt); \
+	  if [ -z "$$plusargs" ]; then echo "bench_period-$*: no run +test=$$test in the bench"; status=1; continue; fi; \
+	  log=$(PERIOD_BENCH_DIR)/$$(echo $$test | tr '+' '_').log; \
+	  echo "bench_period-$*: $$plusargs +period_ns=$(GRADE_PERIOD_$*)"; \
+	  $(call simulate_cells,$(ECO_LISTS) $(PERIOD_BENCH_DIR)/bench.f,count_core_tb,1) $$plusargs +period_ns=$(GRADE_PERIOD_$*) \
+	    > $$log 2>&1; simulator=$$?; \
+	  if [ $$simulator -eq 0 ] && [ "$$(grep -v '^ *[0-9]* \(Reading\|Writing\) ' $$log | grep -v warning | tail -n 1)" = "BENCH PASS" ] \
+	      && ! grep -q -e 'BENCH FAIL' -e '^\[.*\] FAIL ' $$log; then \
+	    echo "bench_period-$*: $$test: PASS"; \
+	  else echo "bench_period-$*: $$test: FAIL, see $$log"; status=1; fi; \
+	done; exit $$status
 
 # Four-state simulation of the top's RTL from an unknown state: no control
 # output may be unknown once the resets have acted
-XCHECK_LISTS ?= $(RTL_LIST_count_core)
+# The top's RTL is the ECO's patched copy unless told otherwise.
+XCHECK_LISTS ?= $(ECO_LISTS)
+XCHECK_TB ?= $(ECO_SOURCE)/tb/xcheck_count_core_tb.sv
 
 .PHONY: xcheck_steps
-xcheck_steps: $(foreach list,$(XCHECK_LISTS),$(call sources,$(list))) tb/xcheck_count_core_tb.sv
+xcheck_steps: $(XCHECK_LISTS) $(foreach list,$(XCHECK_LISTS),$(call sources,$(list))) $(XCHECK_TB)
 	@echo "xcheck: count_core from $(XCHECK_LISTS)"
 	@mkdir -p $(CHECKS)/xcheck
-	@echo tb/xcheck_count_core_tb.sv > $(CHECKS)/xcheck/files.f
+	@echo $(XCHECK_TB) > $(CHECKS)/xcheck/files.f
 	$(call simulate_cells,$(XCHECK_LISTS) $(CHECKS)/xcheck/files.f,xcheck_count_core_tb,1) 2>&1 \
 	    | tee $(CHECKS)/xcheck/simulation.log
 	@grep -q '^xcheck: PASS' $(CHECKS)/xcheck/simulation.log
@@ -350,7 +393,7 @@ FORCE:
 
 -include flow/count_core/count_core.mk
 -include flow/power.mk
--include flow/count_core/eco_test.mk
+-include flow/count_core/eco.mk
 -include scripts/budgets.mk
 -include scripts/reports.mk
 -include scripts/lef_check.mk
@@ -360,7 +403,7 @@ FLAT ?= $(BUILD)/flat
 .PHONY: flat-timing
 flat-timing: $(FLAT)/func.done $(FLAT)/shift.done
 
-$(FLAT)/%.done: $(BUILD)/count_core/final.odb $(BUILD)/strip_group/final.odb scripts/flat_timing.tcl \
+$(FLAT)/%.done: $(TOP_SIGNOFF)/final.odb $(TOP_SIGNOFF)/final_ss.spef $(BUILD)/strip_group/final.odb scripts/flat_timing.tcl \
     sdc/count_core.sdc sdc/strip_group.sdc
 	@mkdir -p $(FLAT)
 	FLAT_MODE=$* FLAT_OUT=$(FLAT) TOP_LIBS="$(LIB_SLOW) $(SRAM_LIB)" TOP_LIBS_FAST="$(LIB_FAST) $(SRAM_LIB)" \
@@ -387,26 +430,26 @@ RULES_tt_025C_1v80 := $(RCX_NOMINAL)
 RULES_ff_n40C_1v95 := $(RCX_MIN)
 
 # Top abstract and timing views from the functional constraints, each corner
-# in a session of its own
-TOP_VIEW_SOURCE := $(TOP_BUILD)/final.odb
+# in a session of its own, written beside the top that the sign-off judges
+TOP_VIEW_SOURCE := $(TOP_SIGNOFF)/final.odb
 TOP_VIEW_SDC := $(SDC_count_core_func)
-TOP_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/count_core_$(corner).lib)
+TOP_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/count_core_$(corner).lib)
 
 .PHONY: views-count_core
-views-count_core: $(TOP_VIEWS)/count_core.lef $(TOP_MODELS)
+views-count_core: $(HANDOFF_VIEWS)/count_core.lef $(TOP_MODELS)
 
-$(TOP_VIEWS)/count_core.inputs: FORCE $(TOP_VIEW_SOURCE) $(SRAM_LIB) $(PARTITION_LIB_SLOW) $(PARTITION_LIB_TYPICAL) $(PARTITION_LIB_FAST)
+$(HANDOFF_VIEWS)/count_core.inputs: FORCE $(TOP_VIEW_SOURCE) $(SRAM_LIB) $(PARTITION_LIB_SLOW) $(PARTITION_LIB_TYPICAL) $(PARTITION_LIB_FAST)
 	$(call stamp,$(TOP_VIEW_SOURCE) flow/common/views.tcl sdc/count_core.sdc $(TOP_VIEW_SDC) $(SRAM_LIB) \
 	    $(foreach corner,$(HANDOFF_CORNERS),$(LIB_$(corner)) $(PARTITION_LIB_$(corner)) $(RULES_$(corner))))
 
-$(TOP_VIEWS)/count_core_ss_100C_1v60.lib: VIEW_LEF_SETTING = VIEW_LEF=$(TOP_VIEWS)/count_core.lef
-$(TOP_MODELS): $(TOP_VIEWS)/count_core_%.lib: $(TOP_VIEWS)/count_core.inputs
-	$(VIEW_LEF_SETTING) $(call write_view,count_core,$(TOP_VIEW_SOURCE),$(TOP_VIEW_SDC),$(LIB_$*) $(SRAM_LIB) $(PARTITION_LIB_$*),$(RULES_$*),$@,$(TOP_BUILD)/logs/views_$*.log)
+$(HANDOFF_VIEWS)/count_core_ss_100C_1v60.lib: VIEW_LEF_SETTING = VIEW_LEF=$(HANDOFF_VIEWS)/count_core.lef
+$(TOP_MODELS): $(HANDOFF_VIEWS)/count_core_%.lib: $(HANDOFF_VIEWS)/count_core.inputs
+	$(VIEW_LEF_SETTING) $(call write_view,count_core,$(TOP_VIEW_SOURCE),$(TOP_VIEW_SDC),$(LIB_$*) $(SRAM_LIB) $(PARTITION_LIB_$*),$(RULES_$*),$@,$(TOP_SIGNOFF)/logs/views_$*.log)
 
-$(TOP_VIEWS)/count_core.lef: $(TOP_VIEWS)/count_core_ss_100C_1v60.lib
+$(HANDOFF_VIEWS)/count_core.lef: $(HANDOFF_VIEWS)/count_core_ss_100C_1v60.lib
 
 # The LEF is written beside the slow model, so its copy waits for that model
-$(HANDOFF)/count_core.lef: $(TOP_VIEWS)/count_core_ss_100C_1v60.lib
+$(HANDOFF)/count_core.lef: $(HANDOFF_VIEWS)/count_core_ss_100C_1v60.lib
 
 # The partition's final reports write its SPEF beside the netlist
 $(SG)/final_ss.spef $(SG)/final_ff.spef: $(SG)/reports/final_func_summary.rpt
@@ -420,16 +463,16 @@ $(HANDOFF)/$(1): $(2)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 endef
-$(eval $(call handoff_copy,count_core.gds,$(TOP_BUILD)/final.gds,gds-count_core))
+$(eval $(call handoff_copy,count_core.gds,$(TOP_SIGNOFF)/final.gds,gds-count_core))
 $(eval $(call handoff_copy,strip_group.gds,$(SG)/final.gds,gds-strip_group))
-$(eval $(call handoff_copy,count_core.lef,$(TOP_VIEWS)/count_core.lef,views-count_core))
+$(eval $(call handoff_copy,count_core.lef,$(HANDOFF_VIEWS)/count_core.lef,views-count_core))
 $(eval $(call handoff_copy,strip_group.lef,$(PARTITION_LEF),views-strip_group))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,count_core_$(corner).lib,$(TOP_VIEWS)/count_core_$(corner).lib,views-count_core)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,count_core_$(corner).lib,$(HANDOFF_VIEWS)/count_core_$(corner).lib,views-count_core)))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,strip_group_$(corner).lib,$(PARTITION_LIB_$(corner)),views-strip_group)))
-$(eval $(call handoff_copy,count_core.v,$(TOP_BUILD)/final.v,final_report-count_core))
+$(eval $(call handoff_copy,count_core.v,$(TOP_SIGNOFF)/final.v,final_report-count_core))
 $(eval $(call handoff_copy,strip_group.v,$(SG)/final.v,report-strip_group))
-$(eval $(call handoff_copy,count_core_ss_100C_1v60.spef,$(TOP_BUILD)/final_ss.spef,final_report-count_core))
-$(eval $(call handoff_copy,count_core_ff_n40C_1v95.spef,$(TOP_BUILD)/final_ff.spef,final_report-count_core))
+$(eval $(call handoff_copy,count_core_ss_100C_1v60.spef,$(TOP_SIGNOFF)/final_ss.spef,final_report-count_core))
+$(eval $(call handoff_copy,count_core_ff_n40C_1v95.spef,$(TOP_SIGNOFF)/final_ff.spef,final_report-count_core))
 $(eval $(call handoff_copy,strip_group_ss_100C_1v60.spef,$(SG)/final_ss.spef,report-strip_group))
 $(eval $(call handoff_copy,strip_group_ff_n40C_1v95.spef,$(SG)/final_ff.spef,report-strip_group))
 
@@ -438,16 +481,16 @@ $(eval $(call handoff_copy,strip_group_ff_n40C_1v95.spef,$(SG)/final_ff.spef,rep
 # reports, once the working constraints have found the register nearest the mean
 # clock arrival. The written file names that register's clock pin, so it needs
 # neither the sign-off's script nor a built clock tree to find it.
-sdc_session = SDC_DB=$(TOP_VIEW_SOURCE) SDC_SPEF_SS=$(TOP_BUILD)/final_ss.spef SDC_SPEF_FF=$(TOP_BUILD)/final_ff.spef \
+sdc_session = SDC_DB=$(TOP_VIEW_SOURCE) SDC_SPEF_SS=$(TOP_SIGNOFF)/final_ss.spef SDC_SPEF_FF=$(TOP_SIGNOFF)/final_ff.spef \
     SDC_LIBS_SS="$(LIB_SLOW) $(SRAM_LIB) $(PARTITION_LIB_SLOW)" SDC_LIBS_FF="$(LIB_FAST) $(SRAM_LIB) $(PARTITION_LIB_FAST)"
 HANDOFF_FILES += $(foreach set,$(HANDOFF_SDC_SETS),count_core_$(set).sdc)
 HANDOFF_ENTRIES += $(foreach set,$(HANDOFF_SDC_SETS),--entry count_core_$(set).sdc handoff $(SDC_count_core_$(SDC_MODE_$(set))))
 
-$(HANDOFF)/count_core_%.sdc: $(TOP_VIEW_SOURCE) $(TOP_BUILD)/final_ss.spef $(TOP_BUILD)/final_ff.spef $(PARTITION_LIB_SLOW) $(PARTITION_LIB_FAST) \
+$(HANDOFF)/count_core_%.sdc: $(TOP_VIEW_SOURCE) $(TOP_SIGNOFF)/final_ss.spef $(TOP_SIGNOFF)/final_ff.spef $(PARTITION_LIB_SLOW) $(PARTITION_LIB_FAST) \
     $(SRAM_LIB) flow/common/handoff_sdc.tcl sdc/count_core.sdc $(SDC_count_core_func) $(SDC_count_core_shift)
-	@mkdir -p $(@D) $(TOP_BUILD)/logs
+	@mkdir -p $(@D) $(TOP_SIGNOFF)/logs
 	FUNC_PERIOD=$(SDC_PERIOD_$*) SDC_MODE=$(SDC_MODE_$*) SDC_IN=$(SDC_count_core_$(SDC_MODE_$*)) SDC_OUT=$@ $(sdc_session) \
-	  $(call layout,flow/common/handoff_sdc.tcl,$(TOP_BUILD)/logs/handoff_sdc_$*.log)
+	  $(call layout,flow/common/handoff_sdc.tcl,$(TOP_SIGNOFF)/logs/handoff_sdc_$*.log)
 
 # Hand-off constraints check: in each mode the hand-off file must give the slack
 # of the working constraints, within SDC_TOLERANCE (ns), at every endpoint and
@@ -462,7 +505,7 @@ SDC_CHECK := $(CHECKS)/handoff_sdc
 sdc_check-count_core: $(foreach set,$(HANDOFF_SDC_SETS),$(SDC_CHECK)/compare_$(set).rpt)
 	@echo "sdc_check-count_core: PASS, $(HANDOFF_SDC_DIR) within $(SDC_TOLERANCE) ns in $(HANDOFF_SDC_SETS)"
 
-$(SDC_CHECK)/compare_%.rpt: FORCE $(HANDOFF_SDC_DIR)/count_core_%.sdc $(TOP_VIEW_SOURCE) $(TOP_BUILD)/final_ss.spef $(TOP_BUILD)/final_ff.spef
+$(SDC_CHECK)/compare_%.rpt: FORCE $(HANDOFF_SDC_DIR)/count_core_%.sdc $(TOP_VIEW_SOURCE) $(TOP_SIGNOFF)/final_ss.spef $(TOP_SIGNOFF)/final_ff.spef
 	@mkdir -p $(@D)
 	@echo "sdc_check-count_core: $*, sdc/count_core_$(SDC_MODE_$*).sdc at $(SDC_PERIOD_$*) ns against $(HANDOFF_SDC_DIR)/count_core_$*.sdc"
 	FUNC_PERIOD=$(SDC_PERIOD_$*) SDC_MODE=$(SDC_MODE_$*) SDC_IN=$(SDC_count_core_$(SDC_MODE_$*)) SDC_SLACK=$(@D)/working_$*.tsv $(sdc_session) \
@@ -496,12 +539,13 @@ port_model-$(1):
 endef
 $(foreach grade,$(GRADES),$(eval $(call grade_rules,$(grade))))
 
-# Whole sign-off: every level from a clean checkout, the sign-off command on
-# each level under each grade, then the project's own checks. Every step runs,
+# Whole sign-off: every level from a clean checkout with the ECO on the routed
+# top, the sign-off command on the partition and the ECO's top under each
+# grade, then the project's own checks on the ECO's layout. Every step runs,
 # and the last lines give each step's verdict.
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := lef_check check-count_core check-power-sources scan_shift-strip_group scan_shift-count_core xcheck equiv_routed-strip_group \
+OWN_CHECKS := lef_check check-count_core check-count_core_eco check-power-sources scan_shift-strip_group scan_shift-count_core xcheck equiv_routed-strip_group \
     $(foreach grade,$(GRADES),$(addsuffix -$(grade),$(GRADE_CHECKS)))
 
 .PHONY: signoff

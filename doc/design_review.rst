@@ -225,3 +225,73 @@ both grades and the locked bench at 12.121 ns (all eleven runs). ``make
 budgets-82mhz`` failed on the event port before the SG-1 fix, with 9.765 ns
 used of 9.7 ns. The bank tables of both grades (``make bank-table``) give a
 latency of 5 cycles at every bank.
+
+Review of the saturated-increment ECO
+-------------------------------------
+
+The plan for the saturated-increment field of release 1.2 was reviewed before
+the work began, against the requirements, the interface, specification and
+RTL of release 1.1 and the worst-path and bank records at 82.5 MHz. Each fault
+below was shown with a failing case, and the specification, the interface
+description and the integration notes hold its fix. No requirement was eased.
+The tests and checks named belong to the ECO, and its run record gives their
+results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 31 27 27
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - EC-1
+     - high
+     - The ring grows from 812 to 828 bits, but the interface and the
+       integration notes of release 1.1 tell a host to shift 812. Such a host
+       leaves each bit 16 positions too high, so every partition node takes
+       the wrong bits. Bin map entries 0 to 3 take mask bits and the window
+       length, keep is 0 and clean events are discarded, with no error shown.
+       Scan chain 7 and the top's ``clk`` chains grow too.
+     - Declared an interface change. The interface, the integration notes
+       and the specification give the new ring and chain lengths, and the
+       integration notes tell how a host finds the ring length.
+     - the bench's configuration runs at 828 bits, the ``ring_length`` case
+       of the ECO's bench run, the scan shift check on the ECO layout
+   * - EC-2
+     - medium
+     - Copying the flag's whole fan-in cone duplicates each bank's address
+       compares and select (about 70 cells a bank, 560 in all) and loads
+       ``update_address`` and the forwarding and read data registers, where
+       the ``din0`` path starts.
+     - The flag is formed from ``update_increment``, ``update_half`` and
+       each half's increment enable. No enable kept its name through
+       synthesis, so the ECO finds the net, or the AND of two nets, of the
+       bank's write data cone that gives each half's enable, and proves it
+       equal to the patched netlist before it taps it. The estimate is about
+       300 cells of logic and flops.
+     - the frozen and equivalence checks of the ECO sign-off, the goal on
+       cells added, the ``din0`` paths in the worst-path report before and
+       after the ECO
+   * - EC-3
+     - medium
+     - A count since reset sticks at 65535 after one saturated view (one hot
+       word can lose 134,465 increments in a view of 200,000 cycles), and
+       every later view then hides its losses.
+     - One count per set, cleared at its release and loaded into the field
+       two edges after the release edge, so the field gives the last released
+       view's loss, saturating within the view.
+     - the ``views`` case of the ECO's bench run: two saturated views in a
+       row, then a view without saturation
+   * - EC-4
+     - low
+     - The planned count took 0 to 8 flags, from both sets during a drain.
+       Lane l feeds A_l and B_l, which never hold increments in the same
+       cycle, and the new set cannot saturate while the old one drains, so
+       at most four flags are set at one edge, all of one set. The planned
+       swap test could not be driven through the ports.
+     - Each set's count adds 0 to 4 flags.
+     - the ``four_lanes`` and ``drain`` cases of the ECO's bench run, and an
+       assertion in the count that the two banks of one lane never flag at
+       one edge

@@ -19,6 +19,12 @@ now comes in two speed grades from one layout, which commit 18b3519 builds
 with the 82.5 MHz constraints. Figures in these notes are release 1.0's unless
 they are marked as the 82.5 MHz layout's.
 
+Release 1.2 is an ECO of the routed top that adds a status field for the
+increments lost to saturation in each view. It keeps the outline, the pins
+and the partitions of release 1.1, and it changes the length of the register
+ring and of the top's scan chains. These notes give those lengths
+for each release.
+
 Speed grades
 ------------
 
@@ -306,10 +312,13 @@ Register ring programming
 -------------------------
 
 The ring runs from ``ring_sdi`` through the top node and ``u_sg0`` to
-``u_sg3`` to ``ring_sdo``, 812 bits in all. The interface description, section
-'Register ring', gives each field's ring position. Program it as follows:
+``u_sg3`` to ``ring_sdo``. It has 828 bits in release 1.2 and 812 bits in
+releases 1.0 and 1.1, where the top node is 16 bits shorter. The partition
+nodes have the same positions in every release. The interface description,
+section 'Register ring', gives each field's ring position. Program the ring
+of release 1.2 as follows:
 
-1. Hold ``ring_shift`` at 1 and ``ring_upd`` at 0 for 812 ``ring_clk``
+1. Hold ``ring_shift`` at 1 and ``ring_upd`` at 0 for 828 ``ring_clk``
    cycles, and present the bit for ring position k at the k-th cycle (k from
    0), so that position 0, bit 0 of ``u_sg3``, goes first. During the same
    shifts ``ring_sdo`` gives the status that the last update loaded, one
@@ -326,6 +335,28 @@ the configuration bits that the shift registers hold, and loads the status
 fields into them. Shift the wanted configuration in with every status read,
 so that the shift registers always hold it at the next update.
 
+For releases 1.0 and 1.1 the steps are the same with 812 cycles. Never shift
+812 bits into release 1.2. Every partition node then takes the bits meant for
+positions 16 lower, which discards clean events and shows no error, as the
+interface description, section 'Register ring', explains.
+
+Finding the ring length
+~~~~~~~~~~~~~~~~~~~~~~~
+
+If your host can meet more than one release, find the ring length before you
+program the ring. Hold ``ring_upd`` at 0 and give no update during the whole
+search.
+
+1. Clear the ring, either with a ring reset as in Reset sequence, starting
+   from the fourth ``ring_clk`` edge after its release, or by shifting at
+   least 1,024 zeros in.
+2. Shift a single 1 in, followed by zeros, and count the shifts from the one
+   that takes in the 1.
+3. Stop when ``ring_sdo`` shows the 1. It appears after 828 shifts (before
+   the 829th) in release 1.2 and after 812 in releases 1.0 and 1.1.
+4. Shift a full configuration in before the next update, because the shift
+   registers now hold zeros.
+
 Scan
 ----
 
@@ -336,21 +367,37 @@ synchronisers, and at 0 in operation. ``scan_en`` selects shift. Shift
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 16 62
+   :widths: 22 12 33 33
 
    * - Ports
      - Clock
-     - Chain
+     - Releases 1.0 and 1.1
+     - Release 1.2
    * - ``scan_in[p]``, ``scan_out[p]``, p = 0 to 3
      - ``clk``
      - the ``clk`` chain of partition ``u_sgp``, 5,357 flops
-   * - ``scan_in[4:6]``, ``scan_out[4:6]``
+     - the ``clk`` chain of partition ``u_sgp``, 5,357 flops
+   * - ``scan_in[4]``, ``scan_out[4]``
      - ``clk``
-     - 766 top flops each
+     - 766 top flops
+     - 766 + FILL_CHAIN_4 top flops
+   * - ``scan_in[5]``, ``scan_out[5]``
+     - ``clk``
+     - 766 top flops
+     - 766 + FILL_CHAIN_5 top flops
+   * - ``scan_in[6]``, ``scan_out[6]``
+     - ``clk``
+     - 766 top flops
+     - 766 + FILL_CHAIN_6 top flops
    * - ``scan_in[7]``, ``scan_out[7]``
      - ``ring_clk``
      - 69 top flops, then the ``ring_clk`` chains of ``u_sg0`` to ``u_sg3``
        (399 flops each), 1,665 in all
+     - 101 top flops, then the ``ring_clk`` chains of ``u_sg0`` to ``u_sg3``
+       (399 flops each), 1,697 in all
+
+Chains 4 to 6 hold 2,380 top flops together in release 1.2, 82 more than in
+release 1.1.
 
 The chains are stitched by placement, so their order of flops follows the
 layout. ``make scan_shift-count_core`` shifts a marker through every chain

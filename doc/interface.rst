@@ -268,7 +268,7 @@ Register ring
 -------------
 
 Bit b of a node lies at ring position base + b, where position 0 is next to
-``ring_sdo``. After 812 shifts, bit k of the stream you shifted in (k from 0)
+``ring_sdo``. After 828 shifts, bit k of the stream you shifted in (k from 0)
 is at position k. Before shift k+1, ``ring_sdo`` shows the old content of
 position k.
 
@@ -292,8 +292,20 @@ position k.
      - 195
      - 585 to 779
    * - top node
-     - 32
-     - 780 to 811
+     - 48
+     - 780 to 827
+
+Release 1.2 widens the top node from 32 to 48 bits, so the ring grows from
+812 to 828 bits. This is an interface change against release 1.1, whose ring,
+like that of release 1.0, has 812 bits with the top node at 780 to 811. Every
+partition node keeps its positions. A host that shifts 812 bits into release
+1.2 leaves bit k of its stream at position k+16, so every partition node takes
+the wrong bits, and nothing flags it. Entries 0 to 3 of the bin map then take
+mask bits and the window length, so their keep bits are 0 with the usual
+configuration and clean events are discarded, and each later entry takes the
+entry four below it. A host that can meet more than one release finds the
+ring length first, as the integration notes, section 'Finding the ring
+length', describe.
 
 The shift registers reset to 0 with ``ring_rst_n``. The reset column below is
 the value that the core reset gives to the core's copy of a field.
@@ -314,9 +326,15 @@ the value that the core reset gives to the core's copy of a field.
      - view count
      - 0
      - view flips since the core reset, wrapping
+   * - 47:32
+     - saturated increments
+     - 0
+     - increments lost to saturation in the last view released to readout,
+       saturating at 65535 (release 1.2)
 
-An update loads both fields from the status copy, so bits shifted into the
-top node only pass through it.
+An update loads every field from the status copy, so bits shifted into the
+top node only pass through it. The specification, section 'Saturated
+increments', gives when the saturated-increment field changes.
 
 .. list-table:: Partition node
    :header-rows: 1
@@ -374,9 +392,9 @@ section hold in ``func``.
    * - Reset
      - What an update reads
    * - ``rst_n`` alone
-     - At edges 1 to 3, the counts from before ``rst_n`` fell. From edge 6,
-       0 until a counter first changes after the clear. Edges 4 and 5 read
-       either.
+     - At edges 1 to 3, the counts from before ``rst_n`` fell, or 0 where
+       the reset cut a status transfer. From edge 6, 0 until a counter first
+       changes after the clear. Edges 4 and 5 read either.
    * - ``ring_rst_n`` alone
      - 0 from the fall to edge 5. At edges 7 to 11, the counts as they stood
        at one ``clk`` edge between 16 ``ring_clk`` cycles before the fall and
@@ -386,6 +404,14 @@ section hold in ``func``.
    * - Both, low at once
      - 0 from the fall of ``ring_rst_n`` until a counter first changes after
        the clear.
+
+The rules of this section and the table hold unchanged for the
+saturated-increment field of release 1.2. The 0 at edges 1 to 3 after
+``rst_n`` holds for releases 1.0 and 1.1 too. While ``rst_n`` is low the core's
+held status word loads the reset counters, and a transfer that the reset cuts
+before the ring side copies the word brings that 0 across, as the
+specification, section 'Register ring', says of a cut status transfer. The
+release 1.2 testbench found that phase, which the earlier tables left out.
 
 Where requests meet
 -------------------
@@ -432,6 +458,15 @@ seen only at readout, and the testbench compares the counts of each view.
      - The event is kept by the old map and binned by the new one.
    * - Several counter increments at one edge
      - The counter adds their number and saturates at 65535.
+   * - Saturated increments in several banks at one edge
+     - At most four banks flag at one edge, all of one set. The set's count
+       adds their number and saturates at 65535.
+   * - Saturated increments of the old set at the last edges before the
+       release
+     - Every one counts in the released view, up to the last write at the
+       edge before the release. The field takes the whole count, saturating
+       at 65535, and the count restarts from 0. Flags of the new set go to
+       its own count and to the next view.
    * - Trigger during a drain or a readout
      - Held, and acts as if sampled at the readout's last zero write.
    * - Trigger during the clear

@@ -31,6 +31,12 @@ counters.
    disc_hit -> capture -> window -> decision -> slots -> strip FIFOs -> event port   (x4)
    crossbar -> lane l -> increment in bank A_l or B_l -> readout -> output FIFO -> rd_data
 
+Release 1.2 adds a status field that counts the increments lost to saturation
+in the last view released to readout (see Saturated increments). It is made
+as an ECO of the routed top, with the partitions as signed off, and it
+lengthens the register ring to 828 bits. Releases 1.0 and 1.1 have a ring of
+812 bits.
+
 The window depth W is a partition parameter, accepted from 3 to 6, and is set
 to 3. Synthesis of the partition at each depth, with the present queue, gave
 the cell counts below (``make synth-strip_group``, recorded with commit
@@ -438,6 +444,53 @@ of the 8 credits. With ``rd_ready`` held at 1 the words leave on 1,536
 consecutive cycles, and ``rd_last`` marks word 1535. An event loaded at e0 and
 last of its view is written at w = e0+5, and ``rd_valid`` follows at w+5.
 
+Saturated increments
+~~~~~~~~~~~~~~~~~~~~
+
+A half that has reached 65535 holds, so the counts of a view cannot show how
+many increments it lost. From release 1.2 the core counts these losses for
+each view.
+
+Each bank registers a flag, ``saturated_increment``, at the edge w at which
+port 0 captures an increment whose chosen half was already 65535 after
+forwarding, so that the word is written unchanged. The flag is
+``update_increment`` with neither ``add_clean`` nor ``add_merged`` set. The
+zero writes of the readout and the clear never set it.
+
+Each set has a 16-bit count, saturating at 65535. The flags come from banks
+across the whole block, so each set's number of flags (0 to 4) is registered
+beside the count at w+1. The count adds it to its low three bits at w+2, and
+the carry of that sum to its high bits at w+3. Once the high bits are all ones
+and a carry is pending or arrives, the count holds 65535.
+
+The field takes a set's count two edges after the set's release edge d (see
+View swap). At d+2 the saturated-increment field loads the count, with a
+pending carry, and the count clears to 0. The last write of a view is captured
+at d-1 or earlier, so its flag is registered at d and reaches the low bits at
+d+1, and the field holds it. Flags of the new set stay in the new set's count.
+The field therefore holds the increments lost in the last view released to
+readout, and a view without saturation loads 0. It changes 2 ``clk`` cycles
+after the release, far inside the lag of any status read. The interface
+description, section 'Register ring', gives its place in the top node.
+
+The count restarts at every release (EC-3). A count kept since reset would
+stay at 65535 after one saturated view, which a single hot word reaches by
+losing 134,465 increments in a view of 200,000 cycles, and every later loss
+would then be hidden.
+
+Lane l feeds both A_l and B_l, and their update stages never hold an
+increment in the same cycle, so at most four flags are set at one edge
+(EC-4). They belong to one set, because the words of the new set hold at most
+16 counts while the old set drains (d <= t+21) and cannot saturate then. Each
+count therefore adds 0 to 4 at an edge.
+
+``rst_n`` clears the flags, both counts and the field. ``ring_rst_n`` alone
+leaves them, and clears the field's status copy and shift register bits as it
+does for the other status fields. The field keeps a view's loss from its
+release until the next release, which follows the next trigger. An update
+that comes at least 16 ``ring_clk`` cycles after the view's first readout
+word, and before the next trigger, therefore reads that view's loss.
+
 Minimum trigger period
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -489,11 +542,18 @@ Register ring
 -------------
 
 The ring runs on ``ring_clk`` from ``ring_sdi`` through the top node and
-``u_sg0`` to ``u_sg3`` to ``ring_sdo``, 32 + 4 x 195 = 812 bits. Each node has a
-shift register sr[N-1:0]. At each edge the node updates when ``ring_upd`` is 1,
-or else shifts when ``ring_shift`` is 1 (sr <= {sdi, sr[N-1:1]}), and its
-output is sr[0]. The shift registers reset to 0. The interface description,
-section 'Register ring', lists the fields and the ring positions.
+``u_sg0`` to ``u_sg3`` to ``ring_sdo``. In release 1.2 the top node has 48 bits
+and the ring 48 + 4 x 195 = 828 bits. Releases 1.0 and 1.1 have a top node of
+32 bits and a ring of 812 bits. The top node carries status only, and in
+release 1.2 its status copy and the core's status held word are 48 bits wide
+as well. The partition nodes keep their positions, and the top node's new
+bits lie at the ``ring_sdi`` end.
+
+Each node has a shift register sr[N-1:0]. At each edge the node updates when
+``ring_upd`` is 1, or else shifts when ``ring_shift`` is 1
+(sr <= {sdi, sr[N-1:1]}), and its output is sr[0]. The shift registers reset
+to 0. The interface description, section 'Register ring', lists the fields
+and the ring positions.
 
 An update loads each node's status fields from its status copy and sends a
 partition node's configuration bits (162:0) to its core. Every update sends
@@ -553,12 +613,15 @@ partition node's ring side (asynchronous assertion, release on ``ring_clk``).
      - crossbar, pipelines, queues, counters, view tag (0), core configuration
        (reset values), core side of both crossings, and restarts the clear.
        While asserted, the partition nodes' ring side clears its request and
-       updates start or defer no transfer.
+       updates start or defer no transfer. In release 1.2 it also clears the
+       saturation flags, both set counts and the saturated-increment field.
      - ring shift registers, held words, status copies, SRAM contents. The
        configuration stays at reset values until the next update.
    * - ``ring_rst_n``
      - shift registers, ring side of both crossings, status copies
-     - core configuration, held words, all core state and traffic
+     - core configuration, held words, all core state and traffic, with
+       the saturation flags, set counts and saturated-increment field of
+       release 1.2
 
 No port accepts a transfer while the logic behind it is in reset.
 ``evt_valid``, ``evt_ready``, ``run`` and ``rd_valid`` are 0 from the assertion
@@ -973,38 +1036,63 @@ Test structure
 Every flop is a scan flop, in chains by clock domain, stitched by placement
 within each level after the first global placement. The RTL ties the scan
 outputs to 0. ``scan_en`` is buffered as a tree, and the SRAMs are not
-scanned. The table gives the chains as stitched in the layout runs of commit
-5fae690 (partition, ``make place-strip_group``) and e27af61 (top, ``make
-scan-count_core``).
+scanned. The chains of releases 1.0 and 1.1 are those stitched in the layout
+runs of commit 5fae690 (partition, ``make place-strip_group``) and e27af61
+(top, ``make scan-count_core``), and the release 1.1 layout stitches the same
+lengths.
+
+Release 1.2 adds 114 flops to the top, and the ECO puts each on a chain of its
+own clock, next to the nearest flop of that clock. The 32 ``ring_clk`` flops
+of the top node's status copy and shift register join chain 7. The 82 ``clk``
+flops join chains 4 to 6: the 8 flags, each set's 3-bit flag number, its
+16-bit count and pending carry, the 2 bits of the delayed release, the 16-bit
+field and 16 bits of the status held word. Chains 4 to 6 then hold 2,380 top
+flops together.
 
 .. list-table:: Scan chains
    :header-rows: 1
-   :widths: 16 12 14 58
+   :widths: 16 10 12 31 31
 
    * - Level
      - Chain
      - Clock
-     - Content
+     - Releases 1.0 and 1.1
+     - Release 1.2
    * - ``strip_group``
      - 0
      - ``clk``
+     - 5,357 flops
      - 5,357 flops
    * - ``strip_group``
      - 1
      - ``ring_clk``
      - 399 flops
+     - 399 flops
    * - ``count_core``
      - 0 to 3
      - ``clk``
      - chain 0 of ``u_sg0`` to ``u_sg3``
+     - chain 0 of ``u_sg0`` to ``u_sg3``
    * - ``count_core``
-     - 4 to 6
+     - 4
      - ``clk``
-     - 766 top flops each
+     - 766 top flops
+     - 766 + FILL_CHAIN_4 top flops
+   * - ``count_core``
+     - 5
+     - ``clk``
+     - 766 top flops
+     - 766 + FILL_CHAIN_5 top flops
+   * - ``count_core``
+     - 6
+     - ``clk``
+     - 766 top flops
+     - 766 + FILL_CHAIN_6 top flops
    * - ``count_core``
      - 7
      - ``ring_clk``
      - 69 top flops, then chain 1 of ``u_sg0`` to ``u_sg3``, 1,665 in all
+     - 101 top flops, then chain 1 of ``u_sg0`` to ``u_sg3``, 1,697 in all
 
 The clock gate is the kit cell ``sky130_fd_sc_hd__sdlclkp_1`` behind a wrapper,
 with its test enable on ``scan_en``, so gated registers shift. Gates serve
@@ -1024,8 +1112,11 @@ status fields and the configuration in force. Each run is one line of
 ``tb/runs.txt``. Sign-off's bench check runs them all in the simulator, at the
 top and with the partition as ``u_sg0`` to ``u_sg3``, and its mutant check
 repeats them on each mutant. The bench runs at the ``clk`` period of the grade
-that the configuration names. The locked testbench of release 1.0 passes
-unchanged at 12.121 ns (all eleven runs), and CI runs it at both grades.
+that the configuration names. Release 1.2's bench is the bench of ``tb/``
+with the ECO's patch applied, and the ECO's sign-off configurations run it on
+the patched copy. It adds the twelfth run below. The eleven runs of ``tb/``
+also run, unchanged by the patch apart from the ring length and the top node,
+on the RTL of release 1.1.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -1060,6 +1151,12 @@ unchanged at 12.121 ns (all eleven runs), and CI runs it at both grades.
    * - ``shift_mode``
      - ``shift`` clocks with the synchronisers bypassed, a ring shift from the
        edge after each update
+   * - ``ring_length+four_lanes+drain+forwarding+views+field_resets``
+     - release 1.2 only: the ring length found as the integration notes say, a
+       configuration at 828 bits, four lanes saturating at one edge in the
+       drain of a view, a word counted past 65535 with forwarding from fwd0
+       and fwd1, two saturated views in a row and a view without loss, and
+       the saturated-increment field after each reset alone and both together
 
 The status reads of ``reset_both`` run under a stream of discarded events and
 check the rules of the interface description, section 'Status reads'. Two
@@ -1076,27 +1173,29 @@ held word that followed the shift register would show at no port. The
 word 80 to 120 ns after the update, and shifts the next image in from the
 ``ring_clk`` edge after each update.
 
+The status reads of ``reset_both`` also reset the ring at each of the eight
+phases of a status round trip and read at edge 8, and once more at edge 5 with
+the counters held. Each read must fall in the window that the interface's
+reset table gives.
+
 With these runs the mutant check (``signoff run signoff/NAME.toml --only
 lock,design,bench,mutants``) catches 30 of 30 mutants and 20 of 20 in control
-logic at the partition, and 30 of 30 and 17 of 20 at the top. The three
-survivors at the top are partition registers that lose their reset: the
-capture code of ``u_sg3``, the configuration acknowledge of ``u_sg1`` and the
-status acknowledge of ``u_sg0``. Each loads its reset value at the first edge
-of its clock in reset, from an input that is itself held in reset, and no run
-tells that cycle apart at a port. The eleven runs took 12 to 20 s together in
-those checks.
+logic at the partition. On the RTL of release 1.1 the top's draws catch 30 of
+30 and 18 of 20 in control logic at both grades. The phased ring resets of
+``reset_both`` catch two survivors of release 1.1: the lost reset of
+``u_sg0``'s ring-side status acknowledge, and the test enable of ``u_sg1``'s
+status copy clock gate held at 1 (82.5 MHz draw only).
 
-The in-flight count change of the 82.5 MHz grade moved the top's draw. On it
-the top's check catches 30 of 30 mutants at 75 MHz and 29 of 30 at 82.5 MHz,
-and the same 17 of 20 in control logic at both. The survivor at 82.5 MHz
-holds the test enable of ``u_sg1``'s status hold clock gate at 1, so the gate
-stays open in ``func`` and the held status word follows the counters between
-transfers. The ring side copies the word only on the rising synchronised
-request. At 12.121 ns the core edges fall at other points of the 50 ns ring
-period than at 13.333 ns, and no run then reads ``u_sg1``'s status while its
-counters change inside that window. The bench is the locked
-bench of release 1.0 for this grade, so no test was added, and the survivor
-stands as a known gap of the top's bench.
+Two survivors remain, both partition registers that lose their reset. The
+capture code of ``u_sg3`` loads 0 at the first ``clk`` edge of the reset,
+because ``run`` is 0 then, and the reset lasts at least 5 ``clk`` edges, so no
+stale code reaches an event. Telling it apart needs ``rst_n`` with ``clk``
+stopped, which this specification excludes. The configuration acknowledge of
+``u_sg1`` is high for less than one ``clk`` period after the reset falls,
+while the ring side's request and deferral are held at 0, and the first update
+after the reset reloads the held word before the core uses it. No run tells
+either apart at a port. The draws of the ECO's configurations are recorded
+with the ECO's sign-off.
 
 RTL freeze
 ----------
@@ -1105,4 +1204,58 @@ The RTL is frozen at commit 719cb30, which set W to 3. After it, an RTL
 change needs a reason from a report, a review or a failing test, written in
 its commit and in its run record. The one change since release 1.0 is the
 in-flight count by selection (SG-1, commit 18b3519), whose reason is the
-event-port budget that ``make budgets-82mhz`` failed by 0.065 ns.
+event-port budget that ``make budgets-82mhz`` failed by 0.065 ns. Release 1.2
+keeps this RTL unchanged. Its saturated-increment field is one patch in
+``eco/``, which the build applies to a copy of the RTL and testbench.
+
+Functional ECO
+--------------
+
+Release 1.2 is built as an ECO on the routed top of release 1.1, so that the
+partitions, both outlines, every pin and the release's placement stay as
+signed off. ``make layout-count_core`` rebuilds the release 1.1 top from
+``rtl/``, and ``make layout-count_core_eco`` then runs these stages, each
+saving its result in ``build/count_core_eco``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Stage
+     - Work
+   * - patch and synthesis
+     - applies ``eco/saturation_count.patch`` to a copy of ``rtl/`` and
+       ``tb/`` and synthesizes the copy with the release's script
+   * - plan
+     - compares the patched netlist with the routed one by simulation of
+       both, register by register. It lists the new registers and the one
+       changed register (``u_ring_node.shift_register[31]``, which now takes
+       bit 32), and copies their fan-in cones down to nets that the routed
+       top already holds. Each bank's flag is formed from
+       ``update_increment``, ``update_half`` and each half's increment
+       enable, found in the bank's write data cone and proved equal to the
+       patched netlist's flag by the equivalence checker before it is tapped
+   * - netlist
+     - makes the new cells and nets, rewires the changed register and
+       removes the gates that then drive nothing
+   * - placement
+     - places only the new cells, each at the mean of its connections and
+       the flags in their banks' update regions, with every start cell
+       locked. Each new flop takes the clock leaf and scan enable of the
+       nearest start flop of its clock, and joins that flop's chain just
+       behind it. A start net that gains a load far from a weak driver gets
+       a buffer beside the driver
+   * - routes
+     - repairs the new nets, routes only the nets whose pins changed, mends
+       antennas, and repeats on extracted wires until no limit is missed.
+       A start driver that a new load makes too slow takes a larger drive in
+       place, or hands the new loads to a buffer of its own
+   * - fill, extraction, reports and GDS
+     - the top's own scripts, on the ECO's database
+
+The plan's estimate was about 300 cells of logic and flops. The top's own
+layout holds 2.2 times the cells that synthesis gave it, in buffers for wires
+and hold, and the ECO's wires cross the block from the banks to the count and
+the status word, so the ECO's estimate is about 600 cells. Its sign-off
+configurations, ``signoff/count_core_eco.toml`` and
+``signoff/count_core_eco_82mhz.toml``, hold the cells added to twice that.

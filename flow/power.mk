@@ -3,7 +3,7 @@
 # Both targets read the routed top as it stands and never rebuild it, because
 # its stage stamps hold the thread count, and a make with other THREADS would
 # run every layout stage again.
-POWER_SOURCES_DB := $(BUILD)/count_core/final.odb
+POWER_SOURCES_DB := $(TOP_SIGNOFF)/final.odb
 POWER_SOURCES_TOP := signoff/count_core.sources.toml
 POWER_SOURCES_PARTITION := signoff/strip_group.sources.toml
 POWER_WORK ?= $(BUILD)/power_work

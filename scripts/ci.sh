@@ -34,18 +34,21 @@ check lock signoff lock
 # Confirm the design descriptions match the file lists
 check design-json python3 scripts/design_json.py --check
 
-# Run the function checks of both levels
+# Apply the ECO's patch to a copy of the sources, which the top's checks take
+check eco-source make eco-source
+
+# Run the function checks of the partition and of the ECO's top
 check function-strip_group signoff run signoff/strip_group.toml --only lock,design,bench,coverage,mutants \
   --out "$logs/signoff_strip_group" -j "$jobs"
-check function-count_core signoff run signoff/count_core.toml --only lock,design,bench,coverage,mutants \
-  --out "$logs/signoff_count_core" -j "$jobs"
+check function-count_core_eco signoff run signoff/count_core_eco.toml --only lock,design,bench,coverage,mutants \
+  --out "$logs/signoff_count_core_eco" -j "$jobs"
 
-# Run the bench at the 82.5 MHz grade's period too; coverage and mutants are
-# the same RTL and bench as above
-check function-strip_group-82mhz signoff run signoff/strip_group_82mhz.toml --only lock,design,bench \
-  --out "$logs/signoff_strip_group_82mhz" -j "$jobs"
-check function-count_core-82mhz signoff run signoff/count_core_82mhz.toml --only lock,design,bench \
-  --out "$logs/signoff_count_core_82mhz" -j "$jobs"
+# Repeat at the 82.5 MHz grade's period only the bench runs whose outcome the
+# period can change: it moves clk edges against ring_clk edges, so the runs of
+# the crossings and the resets. The other runs, coverage and mutants see the
+# same cycles at either period, and the whole bench runs at both periods in
+# make signoff.
+check bench_period-82mhz make bench_period-82mhz
 
 # Place the partition and hold it to its floorplan and scan targets
 check place-strip_group make place-strip_group

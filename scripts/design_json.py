@@ -2,20 +2,42 @@
 # Design description writer
 import json
 import pathlib
+import shutil
+import subprocess
 import sys
+import tempfile
 
 root = pathlib.Path(__file__).resolve().parent.parent
 
 
-def listed(name):
-    lines = (root / name).read_text().split()
+def listed(name, base=root):
+    lines = (base / name).read_text().split()
     return [line for line in lines if line and not line.startswith("#")]
+
+
+def run_lines(base):
+    return [line.strip() for line in (base / "tb/runs.txt").read_text().splitlines() if line.strip()]
 
 
 partition = listed("rtl/strip_group.f")
 top = listed("rtl/count_core.f")
 bench_files = listed("tb/count_core_tb.f")
-runs = [line.strip() for line in (root / "tb/runs.txt").read_text().splitlines() if line.strip()]
+runs = run_lines(root)
+
+# The ECO's design is the patched copy that make writes into build/eco/src:
+# its lists come from applying the patch to a scratch copy here
+eco_source = "build/eco/src/"
+with tempfile.TemporaryDirectory() as scratch:
+    copy = pathlib.Path(scratch)
+    shutil.copytree(root / "rtl", copy / "rtl")
+    shutil.copytree(root / "tb", copy / "tb")
+    with open(root / "eco/saturation_count.patch") as patch_file:
+        subprocess.run(["patch", "-d", str(copy), "-p1", "--forward", "--no-backup-if-mismatch", "--quiet"],
+                       stdin=patch_file, check=True)
+    eco_partition = [eco_source + name for name in listed("rtl/strip_group.f", copy)]
+    eco_top = [eco_source + name for name in listed("rtl/count_core.f", copy)]
+    eco_bench_files = [eco_source + name for name in listed("tb/count_core_tb.f", copy)]
+    eco_runs = run_lines(copy)
 
 # Functional clock period of each speed grade, as the limits give it
 grades = {"": 13.333, "_82mhz": 12.121}
@@ -39,6 +61,15 @@ designs = {
         "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "strip_group"],
         "flow": {"config": "Makefile", "sdc": ["sdc/count_core_func.sdc"]},
     },
+    "count_core_eco": {
+        "top": "count_core",
+        "files": eco_partition + eco_top,
+        "bench": {"top": "count_core_tb", "files": eco_bench_files, "inc": [], "data": [], "seconds": 40,
+                  "timescale": "1ns/1ps", "plusargs": eco_runs},
+        "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "strip_group"],
+        "flow": {"config": "Makefile", "sdc": ["sdc/count_core_func.sdc"]},
+        "model": eco_source + "tb/cc_model.sv",
+    },
     "strip_group": {
         "top": "strip_group",
         "files": partition,
@@ -61,6 +92,8 @@ for name, body in designs.items():
         ]
         text = {"top": body["top"], "files": body["files"], "inc": [], "clocks": clocks, **common,
                 "bench": body["bench"], "macros": body["macros"], "flow": body["flow"]}
+        if "model" in body:
+            text["model"] = body["model"]
         path = root / "designs" / f"{name}{suffix}.json"
         wanted = json.dumps(text, indent=2) + "\n"
         if checking:
@@ -71,5 +104,5 @@ for name, body in designs.items():
             print(f"design_json: {path.relative_to(root)} {state}")
         else:
             path.write_text(wanted)
-            print(f"design_json: wrote {path.relative_to(root)} ({len(body['files'])} RTL files, {len(runs)} runs)")
+            print(f"design_json: wrote {path.relative_to(root)} ({len(body['files'])} RTL files, {len(body['bench']['plusargs'])} runs)")
 sys.exit(1 if stale else 0)

@@ -17,8 +17,9 @@ foreach library $::env(TOP_LIBS_FAST) {
 }
 
 # Link the top over the partition netlist
+puts "flat timing: top from $::env(TOP_SIGNOFF)"
 read_verilog build/strip_group/final.v
-read_verilog build/count_core/final.v
+read_verilog $::env(TOP_SIGNOFF)/final.v
 link_design count_core
 set partitions [get_cells -filter "ref_name == strip_group"]
 puts "flat timing: [llength $partitions] partition copies"
@@ -29,7 +30,7 @@ if {[llength $partitions] != 4} {
 
 # Read each level's parasitics
 foreach corner {ss ff} {
-  read_spef -corner $corner build/count_core/final_$corner.spef
+  read_spef -corner $corner $::env(TOP_SIGNOFF)/final_$corner.spef
   foreach partition $partitions {
     read_spef -corner $corner -path [get_full_name $partition] build/strip_group/final_$corner.spef
   }

@@ -8,8 +8,8 @@ LEF_TABLE_strip_group ?= tests/cases/release_1.0_strip_group_lef.tsv
 LEF_TABLE_count_core ?= tests/cases/release_1.0_count_core_lef.tsv
 
 .PHONY: lef_check
-lef_check: $(PARTITION_LEF) $(TOP_VIEWS)/count_core.lef
+lef_check: $(PARTITION_LEF) $(HANDOFF_VIEWS)/count_core.lef
 	@status=0; \
 	python3 scripts/lef_check.py compare $(PARTITION_LEF) $(LEF_TABLE_strip_group) || status=1; \
-	python3 scripts/lef_check.py compare $(TOP_VIEWS)/count_core.lef $(LEF_TABLE_count_core) || status=1; \
+	python3 scripts/lef_check.py compare $(HANDOFF_VIEWS)/count_core.lef $(LEF_TABLE_count_core) || status=1; \
 	exit $$status

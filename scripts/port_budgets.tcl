@@ -105,8 +105,9 @@ foreach library $::env(TOP_LIBS_FAST) {
 }
 
 # Link the top over the partition netlist
+puts "port budgets: top from $::env(TOP_SIGNOFF)"
 read_verilog build/strip_group/final.v
-read_verilog build/count_core/final.v
+read_verilog $::env(TOP_SIGNOFF)/final.v
 link_design count_core
 set partitions [lsort [lmap cell [get_cells -filter "ref_name == strip_group"] {get_full_name $cell}]]
 puts "port budgets: partition copies $partitions"
@@ -117,7 +118,7 @@ if {[llength $partitions] != 4} {
 
 # Read each level's parasitics
 foreach corner {ss ff} {
-    read_spef -corner $corner build/count_core/final_$corner.spef
+    read_spef -corner $corner $::env(TOP_SIGNOFF)/final_$corner.spef
     foreach partition $partitions {
         read_spef -corner $corner -path $partition build/strip_group/final_$corner.spef
     }

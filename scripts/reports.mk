@@ -5,6 +5,8 @@
 # grade's period in FUNC_PERIOD.
 REPORTS_DIR ?= $(BUILD)/reports
 REPORT_LEVELS := strip_group count_core
+REPORT_DIR_strip_group = $(SG)
+REPORT_DIR_count_core = $(TOP_SIGNOFF)
 REPORT_LIBS_strip_group = $(LIB_SLOW)
 REPORT_LIBS_FAST_strip_group = $(LIB_FAST)
 REPORT_LIBS_count_core = $(TOP_LIBS)
@@ -38,25 +40,25 @@ $(WORST_PATH_FILES): runs/worst_paths_%.txt: FORCE
 	@echo "worst paths: $(REPORT_LEVEL) at grade $(REPORT_GRADE), FUNC_PERIOD $(GRADE_PERIOD_$(REPORT_GRADE)) ns"
 	for mode in func shift; do \
 	  FUNC_PERIOD=$(GRADE_PERIOD_$(REPORT_GRADE)) WORST_REPORT_PERIOD=$(WORST_REPORT_PERIOD) \
-	  WORST_LEVEL=$(REPORT_LEVEL) WORST_MODE=$$mode WORST_DIR=$(BUILD)/$(REPORT_LEVEL) WORST_OUT=$(REPORTS_DIR)/worst_paths_$*_$$mode.txt \
+	  WORST_LEVEL=$(REPORT_LEVEL) WORST_MODE=$$mode WORST_DIR=$(REPORT_DIR_$(REPORT_LEVEL)) WORST_OUT=$(REPORTS_DIR)/worst_paths_$*_$$mode.txt \
 	  WORST_LIBS="$(REPORT_LIBS_$(REPORT_LEVEL))" WORST_LIBS_FAST="$(REPORT_LIBS_FAST_$(REPORT_LEVEL))" \
 	  $(call layout,scripts/worst_paths.tcl,$(REPORTS_DIR)/logs/worst_paths_$*_$$mode.log) || exit 1; \
 	done
-	{ echo "Written by scripts/worst_paths.tcl (make worst-paths) from $(BUILD)/$(REPORT_LEVEL)/final.odb, final_ss.spef and final_ff.spef, grade $(REPORT_GRADE) with FUNC_PERIOD $(GRADE_PERIOD_$(REPORT_GRADE)) ns"; \
+	{ echo "Written by scripts/worst_paths.tcl (make worst-paths) from $(REPORT_DIR_$(REPORT_LEVEL))/final.odb, final_ss.spef and final_ff.spef, grade $(REPORT_GRADE) with FUNC_PERIOD $(GRADE_PERIOD_$(REPORT_GRADE)) ns"; \
 	  echo; cat $(REPORTS_DIR)/worst_paths_$*_func.txt $(REPORTS_DIR)/worst_paths_$*_shift.txt; } > $@
 
 # Routed wire and slack along each bank's increment loop, with the latency of
 # the testbench's latency run, which each grade's sign-off bench check writes
-BANK_BENCH_LOG_75mhz ?= $(BUILD)/signoff/count_core/bench/run.test=latency,seed=3.log
-BANK_BENCH_LOG_82mhz ?= $(BUILD)/signoff/count_core_82mhz/bench/run.test=latency,seed=3.log
+BANK_BENCH_LOG_75mhz ?= $(BUILD)/signoff/count_core_eco/bench/run.test=latency,seed=3.log
+BANK_BENCH_LOG_82mhz ?= $(BUILD)/signoff/count_core_eco_82mhz/bench/run.test=latency,seed=3.log
 
 $(BANK_TABLE_FILES): runs/bank_table_%.txt: FORCE
 	@mkdir -p $(REPORTS_DIR)/logs
 	@test -n "$(BANK_BENCH_LOG_$(REPORT_GRADE))" || { echo "bank table: no bench log named for grade $(REPORT_GRADE)"; exit 1; }
 	@echo "bank table: grade $(REPORT_GRADE), FUNC_PERIOD $(GRADE_PERIOD_$(REPORT_GRADE)) ns"
-	FUNC_PERIOD=$(GRADE_PERIOD_$(REPORT_GRADE)) BANK_DIR=$(BUILD)/count_core BANK_BENCH_LOG="$(BANK_BENCH_LOG_$(REPORT_GRADE))" \
+	FUNC_PERIOD=$(GRADE_PERIOD_$(REPORT_GRADE)) BANK_DIR=$(TOP_SIGNOFF) BANK_BENCH_LOG="$(BANK_BENCH_LOG_$(REPORT_GRADE))" \
 	  BANK_REPORT=$(REPORTS_DIR)/bank_table_$*.rpt \
 	  BANK_LIBS="$(REPORT_LIBS_count_core)" BANK_LIBS_FAST="$(REPORT_LIBS_FAST_count_core)" \
 	  $(call layout,scripts/bank_table.tcl,$(REPORTS_DIR)/logs/bank_table_$*.log)
-	{ echo "Written by scripts/bank_table.tcl (make bank-table) from $(BUILD)/count_core/final.odb and final_ss.spef, grade $(REPORT_GRADE) with FUNC_PERIOD $(GRADE_PERIOD_$(REPORT_GRADE)) ns, latency from $(BANK_BENCH_LOG_$(REPORT_GRADE))"; \
+	{ echo "Written by scripts/bank_table.tcl (make bank-table) from $(TOP_SIGNOFF)/final.odb and final_ss.spef, grade $(REPORT_GRADE) with FUNC_PERIOD $(GRADE_PERIOD_$(REPORT_GRADE)) ns, latency from $(BANK_BENCH_LOG_$(REPORT_GRADE))"; \
 	  echo; cat $(REPORTS_DIR)/bank_table_$*.rpt; } > $@

@@ -46,17 +46,18 @@ judge() {
   [ "$verdict" = PASS ] || failed=$((failed + 1))
 }
 
-# Build every level and the hand-off views
+# Build every level, the ECO on the routed top, and the hand-off views
 step layout-strip_group make layout-strip_group
 step layout-count_core make layout-count_core
+step layout-count_core_eco make layout-count_core_eco
 step handoff make handoff
 
-# Sign off the partition, then the top, under each grade
+# Sign off the partition, then the ECO's top, under each grade
 for grade in $grades; do
   suffix="_$grade"
   [ "$grade" = 75mhz ] && suffix=""
   judge "signoff-strip_group-$grade" "signoff/strip_group$suffix.toml"
-  judge "signoff-count_core-$grade" "signoff/count_core$suffix.toml"
+  judge "signoff-count_core_eco-$grade" "signoff/count_core_eco$suffix.toml"
 done
 
 # Run the project's own checks

@@ -3,6 +3,11 @@ include = ["signoff/count_core.limits.toml", "signoff/count_core.sources.toml", 
 design = "designs/count_core.json"
 patience = 4
 
+[files]
+synth = "build/count_core/synth.v"
+def = "build/count_core/final.def"
+gds = "build/count_core/final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["sdc/count_core_func.sdc"]

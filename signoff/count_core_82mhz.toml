@@ -3,6 +3,11 @@ include = ["signoff/count_core_82mhz.limits.toml", "signoff/count_core.sources.t
 design = "designs/count_core_82mhz.json"
 patience = 4
 
+[files]
+synth = "build/count_core/synth.v"
+def = "build/count_core/final.def"
+gds = "build/count_core/final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["sdc/count_core_func.sdc"]

@@ -1,9 +1,4 @@
 # Counting core top-level sign-off, settings of both speed grades
-[files]
-synth = "build/count_core/synth.v"
-def = "build/count_core/final.def"
-gds = "build/count_core/final.gds"
-
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/count_core/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"

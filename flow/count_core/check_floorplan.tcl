@@ -184,6 +184,19 @@ foreach inst $srams {
   }
   check "$bank update stage in its region on the write side" [expr {$write_side && $members > 0 && $outside == 0}] \
     "$members cells, $outside outside, ([um [$box xMin]] [um [$box yMin]]) to ([um [$box xMax]] [um [$box yMax]]) um"
+
+  # Check the saturation flag of release 1.2, where the layout has one
+  foreach flag [$block getInsts] {
+    if {![string match "${bank}.saturated_increment*" [$flag getName]]} {
+      continue
+    }
+    set flag_box [$flag getBBox]
+    set grouped [expr {[$flag getGroup] ne "NULL" && [[$flag getGroup] getName] eq "${bank}_update"}]
+    set inside [expr {[$flag_box xMin] >= [$box xMin] && [$flag_box xMax] <= [$box xMax] \
+      && [$flag_box yMin] >= [$box yMin] && [$flag_box yMax] <= [$box yMax]}]
+    check "$bank saturation flag in its update region" [expr {$grouped && $inside}] \
+      "[$flag getName] at ([um [$flag_box xMin]] [um [$flag_box yMin]]) um"
+  }
 }
 
 # Pin sides

@@ -1,0 +1,395 @@
+# Functional ECO: placement, clocks and scan of the new cells
+
+set eco_dir $::env(ECO_DIR)
+foreach library $::env(TOP_LIBS) {
+  read_liberty $library
+}
+read_db [file join $eco_dir eco_netlist.odb]
+source [file join $eco_dir eco_state.tcl]
+source $::env(ECO_PLAN)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Sort the cells into the start's and the new ones
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
+    lappend new_cells $inst
+  }
+}
+set new_names [dict create]
+foreach inst $new_cells {
+  dict set new_names [$inst getName] 1
+}
+puts "eco place: [llength $new_cells] new cells to place"
+
+# Take the fill out, so that the new cells find room in the rows
+remove_fillers
+
+proc cell_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Give each new cell a first place at the mean of the cells it connects to
+# Nets of more than 24 pins (resets, enables) are left out, since they pull
+# toward the middle of the block. New neighbours count once they have a place.
+# Putting the top node's new bits beside their buses, or the counts beside the
+# status word, crowded the south channel past routing.
+set place [dict create]
+for {set round 0} {$round < 12} {incr round} {
+  foreach inst $new_cells {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 24} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} {
+          continue
+        }
+        set name [$neighbour getName]
+        if {[dict exists $place $name]} {
+          lassign [dict get $place $name] x y
+        } elseif {[$neighbour getPlacementStatus] in {PLACED LOCKED FIRM COVER}} {
+          lassign [cell_center $neighbour] x y
+        } else {
+          continue
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+        incr count
+      }
+    }
+    if {$count > 0} {
+      dict set place [$inst getName] [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+    }
+  }
+}
+
+# Keep each bank's flag in the bank's update region
+set core [$block getCoreArea]
+foreach inst $new_cells {
+  set name [$inst getName]
+  if {![regexp {^(u_bank_[ab][0-3])\.saturated_increment} $name -> bank]} {
+    continue
+  }
+  set region [$block findRegion ${bank}_update]
+  set group [$block findGroup ${bank}_update]
+  if {$region eq "NULL" || $group eq "NULL"} {
+    puts stderr "eco place: no update region for $bank"
+    exit 1
+  }
+  $group addInst $inst
+  set box [lindex [$region getBoundaries] 0]
+  lassign [dict get $place $name] x y
+  set x [expr {min(max($x, [$box xMin]), [$box xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max($y, [$box yMin]), [$box yMax] - [[$inst getMaster] getHeight])}]
+  dict set place $name [list $x $y]
+}
+
+# Put the new cells at their first places, inside the core
+foreach inst $new_cells {
+  set name [$inst getName]
+  if {![dict exists $place $name]} {
+    puts stderr "eco place: $name connects to no placed cell"
+    exit 1
+  }
+  lassign [dict get $place $name] x y
+  set master [$inst getMaster]
+  set x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Legalize the new cells only, with every start cell locked
+# Tie cells get a site of padding on each side, since a conb_1 against some
+# cells breaks a well spacing rule.
+proc legalize_new {block new_names} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_names [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+legalize_new $block $new_names
+
+# Report how far legalization moved the new cells from their first places
+set moves {}
+foreach inst $new_cells {
+  lassign [dict get $place [$inst getName]] x y
+  lassign [cell_center $inst] cx cy
+  lappend moves [list [expr {double(abs($cx - $x) + abs($cy - $y)) / $dbu}] [$inst getName] \
+    [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
+}
+foreach move [lrange [lsort -real -decreasing -index 0 $moves] 0 9] {
+  puts [format "eco place: legalization moved %s by %.1f um, to (%.1f, %.1f) um" [lindex $move 1] {*}[lreplace $move 1 1]]
+}
+
+# Take the nearest copy of each buffered net
+proc driver_center {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [cell_center [$iterm getInst]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return ""
+}
+
+set moved_taps 0
+foreach choice $eco_choices {
+  lassign $choice name pin candidates
+  set inst [$block findInst $name]
+  lassign [cell_center $inst] x y
+  set best ""
+  set best_distance 0
+  foreach candidate $candidates {
+    set net [$block findNet $candidate]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set center [driver_center $net]
+    if {$center eq ""} {
+      continue
+    }
+    lassign $center dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set iterm [$inst findITerm $pin]
+  if {$best ne "" && $best ne [$iterm getNet]} {
+    $iterm disconnect
+    $iterm connect $best
+    incr moved_taps
+  }
+}
+puts "eco place: $moved_taps pins moved to a nearer copy of their net"
+
+# Find the clock behind a clock pin: the first clock gate, else the port
+proc clock_origin {iterm} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match sky130_fd_sc_hd__sdlclkp* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# List the start's scan flops by their clock
+set flops_by_origin [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $new_names [$inst getName]] || ![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  dict lappend flops_by_origin [clock_origin [$inst findITerm CLK]] $inst
+}
+
+# Find the pin that takes a flop's output next on its scan chain: a scan
+# input, or the input of a buffer that serves the scan path alone (a hold
+# buffer), whose loads are scan inputs, scan ports or more such buffers
+proc scan_only {net depth} {
+  if {$depth > 4} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set name [[$iterm getMTerm] getName]
+    if {$name eq "SCD" || [string match scan_in* $name]} {
+      continue
+    }
+    set output [[$iterm getInst] findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || ![scan_only [$output getNet] [expr {$depth + 1}]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc scan_successor {flop} {
+  set net [[$flop findITerm Q] getNet]
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      return $iterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set output [[$iterm getInst] findITerm X]
+    if {[$iterm isInputSignal] && $output ne "NULL" && [$output getNet] ne "NULL" && [scan_only [$output getNet] 1]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Hang each new flop on the clock leaf of the nearest start flop of its clock,
+# and put it on that flop's scan chain just behind it
+# The new flop takes that flop's scan enable and output as its scan input, and
+# drives what that flop drove on the chain, so the chain stays within one
+# clock. Where no such pin is found, it goes just ahead of the flop instead.
+set chained {}
+foreach entry $eco_flops {
+  lassign $entry name origin
+  set inst [$block findInst $name]
+  if {![dict exists $flops_by_origin $origin]} {
+    puts stderr "eco place: no start flop is clocked from $origin, for $name"
+    exit 1
+  }
+  lassign [cell_center $inst] x y
+  set nearest ""
+  set nearest_distance 0
+  foreach flop [dict get $flops_by_origin $origin] {
+    lassign [cell_center $flop] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $flop
+      set nearest_distance $distance
+    }
+  }
+  [$inst findITerm CLK] connect [[$nearest findITerm CLK] getNet]
+  [$inst findITerm SCE] connect [[$nearest findITerm SCE] getNet]
+  set successor [scan_successor $nearest]
+  if {$successor ne ""} {
+    $successor disconnect
+    $successor connect [[$inst findITerm Q] getNet]
+    [$inst findITerm SCD] connect [[$nearest findITerm Q] getNet]
+    set side behind
+  } else {
+    set next_scan [$nearest findITerm SCD]
+    set scan_net [$next_scan getNet]
+    [$inst findITerm SCD] connect $scan_net
+    $next_scan disconnect
+    $next_scan connect [[$inst findITerm Q] getNet]
+    set side "ahead of"
+  }
+  lappend chained [format "%s clock %s leaf %s, %s %s (%.1f um)" $name $origin \
+    [[[$nearest findITerm CLK] getNet] getName] $side [$nearest getName] [expr {double($nearest_distance) / $dbu}]]
+}
+foreach line $chained {
+  puts "eco place: $line"
+}
+puts "eco place: [llength $chained] new flops on clock leaves and scan chains"
+# Buffer each tap of a start net that lies far from a weak driver, or very far
+# The buffer sits by the driver, so the start net gains one short load, and
+# the new net behind it can be repaired without touching the start's wires.
+# A driver of drive 4 or more takes a branch of up to 200 um itself.
+proc weak_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [expr {![regexp {_([0-9]+)$} [[[$iterm getInst] getMaster] getName] -> drive] || $drive < 4}]
+    }
+  }
+  return 0
+}
+
+set new_net_names [dict create]
+foreach name $eco_new_nets {
+  dict set new_net_names $name 1
+}
+set far_taps [dict create]
+foreach inst $new_cells {
+  lassign [cell_center $inst] x y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+        || [[$iterm getMTerm] getName] eq "CLK" || [dict exists $new_net_names [$net getName]]} {
+      continue
+    }
+    set center [driver_center $net]
+    if {$center eq ""} {
+      continue
+    }
+    lassign $center dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance > 200 * $dbu || ($distance > 40 * $dbu && [weak_driver $net])} {
+      dict lappend far_taps [$net getName] $iterm
+    }
+  }
+}
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+set eco_tap_cells {}
+dict for {name iterms} $far_taps {
+  set net [$block findNet $name]
+  set index [expr {[llength $eco_tap_cells] + 1}]
+  set buffer [odb::dbInst_create $block $buffer_master eco_tap_$index]
+  set tap_net [odb::dbNet_create $block eco_tap_net_$index]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $tap_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  lassign [driver_center $net] dx dy
+  $buffer setLocation [expr {min(max($dx, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}] \
+    [expr {min(max($dy, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+  dict set new_names [$buffer getName] 1
+  dict set place [$buffer getName] [cell_center $buffer]
+  lappend eco_tap_cells [$buffer getName]
+  puts "eco place: eco_tap_$index buffers [llength $iterms] far loads of $name"
+}
+puts "eco place: [llength $eco_tap_cells] tap buffers"
+set state [open [file join $eco_dir eco_taps.tcl] w]
+puts $state "# Written by the ECO placement stage"
+puts $state [list set eco_tap_cells $eco_tap_cells]
+close $state
+
+# Legalize the tap buffers
+legalize_new $block $new_names
+
+global_connect
+
+write_db [file join $eco_dir eco_placed.odb]
+puts "eco place: wrote [file join $eco_dir eco_placed.odb]"
