@@ -64,3 +64,8 @@ simulate_cells = $(POPPY) sim -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/s
 
 # Versions, for the run records
 tool_versions = $(GATESYN) --version; $(LAYPNR) -version; $(POPPY) --version; $(EQCHECK) --version
+
+# Proof that two small cone netlists compute the same output, for the ECO's
+# plan, which fills in the fields in braces
+cone_proof = $(EQCHECK) {golden} {candidate} --top {top} --lib $(realpath $(LIB_SLOW)) {constants} --threads $(THREADS) --wall 120
+cone_proof_constant = --const {name}={value}
