@@ -280,12 +280,16 @@ foreach mterm [[[lindex $ordered 0] getMaster] getMTerms] {
 set partition_layers [lsort [dict keys $partition_layers]]
 check "partition pins within met1 to met4" [expr {[lsearch -regexp $partition_layers {met5|li1}] < 0}] "$partition_layers"
 
-# Utilisation of the rows left to the top's cells
+# Utilisation of the rows left to the top's cells, fill left out, so that a
+# final database reads as its placement did
 set cell_area 0
 set macro_area 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } else {
