@@ -2309,7 +2309,7 @@ module count_core_tb;
     // Status reads after ring resets
     task status_after_ring_resets();
       localparam int PHASES = 8;
-      localparam int GAP = 860;
+      localparam int GAP = RING_BITS + 48;
       status_t seen;
       status_t held;
       status_t low;
