@@ -380,15 +380,15 @@ synchronisers, and at 0 in operation. ``scan_en`` selects shift. Shift
    * - ``scan_in[4]``, ``scan_out[4]``
      - ``clk``
      - 766 top flops
-     - 766 + FILL_CHAIN_4 top flops
+     - 808 top flops
    * - ``scan_in[5]``, ``scan_out[5]``
      - ``clk``
      - 766 top flops
-     - 766 + FILL_CHAIN_5 top flops
+     - 802 top flops
    * - ``scan_in[6]``, ``scan_out[6]``
      - ``clk``
      - 766 top flops
-     - 766 + FILL_CHAIN_6 top flops
+     - 770 top flops
    * - ``scan_in[7]``, ``scan_out[7]``
      - ``ring_clk``
      - 69 top flops, then the ``ring_clk`` chains of ``u_sg0`` to ``u_sg3``

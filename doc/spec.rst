@@ -1077,17 +1077,17 @@ flops together.
      - 4
      - ``clk``
      - 766 top flops
-     - 766 + FILL_CHAIN_4 top flops
+     - 808 top flops
    * - ``count_core``
      - 5
      - ``clk``
      - 766 top flops
-     - 766 + FILL_CHAIN_5 top flops
+     - 802 top flops
    * - ``count_core``
      - 6
      - ``clk``
      - 766 top flops
-     - 766 + FILL_CHAIN_6 top flops
+     - 770 top flops
    * - ``count_core``
      - 7
      - ``ring_clk``

@@ -175,6 +175,36 @@ did not reach that figure. The record of each run gives the cause and fix.
      - 0
      - 0
      - partition 50.2%, top 77% with macros
+   * - 18
+     - count_core ECO, 1a03fde
+     - first ECO route, setup 4.50 ns short on the count
+     - -4.501
+     - -110.519
+     - +0.077
+     - 0
+     - 0
+     - 792 cells added
+   * - 19
+     - count_core ECO, 1a03fde
+     - new status bits beside their buses, first detailed route
+     - \-
+     - \-
+     - \-
+     - \-
+     - 6,201
+     - \-
+   * - 20
+     - count_core ECO, 1a03fde
+     - ECO to GDS, sign-off FAIL on clocks alone at 82.5 MHz
+     - +0.606
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 669 cells added, 2 removed, 4 resized, 0 moved
+
+Runs 18 to 20 are the saturated-increment ECO at 12.121 ns: run 18's slacks
+are the ECO's final report, run 20's the ECO top's sign-off.
 
 Run 11 times the ECO'd copy under the tightened constraints. Run 12's slacks
 are the top's final reports; the partition's are +0.772 ns and +0.127 ns.
@@ -202,3 +232,7 @@ Records:
 - 12_release.rst: the release run of both levels from a clean clone
 - 13_speed_grade.rst: the 82.5 MHz grade on one layout, its regions, pins and event count
 - 14_release_1_1.rst: the release run of both levels under both grades from a clean clone
+- 15_saturated_increment_eco.rst: the survivors' tests, the ECO of the saturated-increment field on the routed top, its attempts and sign-off
+
+Picture count_core_eco.png (``make image-count_core_eco``) marks the cells
+that the ECO of run 20 added.
