@@ -1,6 +1,6 @@
-=================================
+==================================
 Saturated-increment ECO on the top
-=================================
+==================================
 
 Release 1.2 adds the saturated-increment field (the specification, section
 'Saturated increments') as an ECO on the routed top of release 1.1. ``make
