@@ -1241,10 +1241,16 @@ saving its result in ``build/count_core_eco``.
    * - placement
      - places only the new cells, each at the mean of its connections and
        the flags in their banks' update regions, with every start cell
-       locked. Each new flop takes the clock leaf and scan enable of the
-       nearest start flop of its clock, and joins that flop's chain just
-       behind it. A start net that gains a load far from a weak driver gets
-       a buffer beside the driver
+       locked. A new flop stays within 80 um of the flops on the clock leaf
+       nearest to it. Each new flop takes the scan enable of the nearest
+       start flop of its clock and joins that flop's chain just behind it.
+       The new flops of one leaf get a leaf buffer of their own
+       (``clkbuf_8``, or ``clkbuf_16`` above eight flops) beside the leaf's
+       driver and on the same parent net, so that they have as many buffers
+       above them as their neighbours and the start leaf keeps its load. A
+       single new flop within 60 um of the driver joins the leaf itself. A
+       start net that gains a load far from a weak driver gets a buffer
+       beside the driver
    * - routes
      - repairs the new nets, routes only the nets whose pins changed, mends
        antennas, and repeats on extracted wires until no limit is missed.

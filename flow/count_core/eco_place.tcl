@@ -37,7 +37,9 @@ proc cell_center {inst} {
 # Putting the top node's new bits beside their buses, or the counts beside the
 # status word, crowded the south channel past routing.
 set place [dict create]
-for {set round 0} {$round < 12} {incr round} {
+set flop_boxes [dict create]
+proc place_round {new_cells} {
+  global place flop_boxes
   foreach inst $new_cells {
     set sum_x 0.0
     set sum_y 0.0
@@ -72,10 +74,120 @@ for {set round 0} {$round < 12} {incr round} {
       }
     }
     if {$count > 0} {
-      dict set place [$inst getName] [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+      set x [expr {round($sum_x / $count)}]
+      set y [expr {round($sum_y / $count)}]
+      if {[dict exists $flop_boxes [$inst getName]]} {
+        lassign [dict get $flop_boxes [$inst getName]] x0 y0 x1 y1
+        set x [expr {min(max($x, $x0), $x1)}]
+        set y [expr {min(max($y, $y0), $y1)}]
+      }
+      dict set place [$inst getName] [list $x $y]
     }
   }
 }
+
+for {set round 0} {$round < 12} {incr round} {
+  place_round $new_cells
+}
+
+# Find the clock behind a clock pin: the first clock gate, else the port
+proc clock_origin {iterm} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match sky130_fd_sc_hd__sdlclkp* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# List the start's scan flops by their clock
+set flops_by_origin [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $new_names [$inst getName]] || ![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  dict lappend flops_by_origin [clock_origin [$inst findITerm CLK]] $inst
+}
+
+proc nearest_flop {flops x y} {
+  set nearest ""
+  set nearest_distance 0
+  foreach flop $flops {
+    lassign [cell_center $flop] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $flop
+      set nearest_distance $distance
+    }
+  }
+  return [list $nearest $nearest_distance]
+}
+
+# Keep each new flop within 80 um of the flops on the clock leaf nearest to it
+# A gated clock or ring_clk leaf that reaches out to flops placed by their data
+# alone switches too slowly at every flop on it (296 ps at tt in the first
+# ECO), and a clock gate cannot drive a second long branch without adding to
+# the insertion delay.
+set reach [expr {80 * $dbu}]
+set leaf_boxes [dict create]
+foreach entry $eco_flops {
+  lassign $entry name origin
+  if {![dict exists $flops_by_origin $origin]} {
+    puts stderr "eco place: no start flop is clocked from $origin, for $name"
+    exit 1
+  }
+  lassign [dict get $place $name] x y
+  set leaf [[[lindex [nearest_flop [dict get $flops_by_origin $origin] $x $y] 0] findITerm CLK] getNet]
+  if {![dict exists $leaf_boxes [$leaf getName]]} {
+    set x0 {}
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal] || [dict exists $new_names [[$iterm getInst] getName]]} {
+        continue
+      }
+      lassign [cell_center [$iterm getInst]] fx fy
+      if {$x0 eq ""} {
+        lassign [list $fx $fy $fx $fy] x0 y0 x1 y1
+      }
+      lassign [list [expr {min($x0, $fx)}] [expr {min($y0, $fy)}] [expr {max($x1, $fx)}] [expr {max($y1, $fy)}]] x0 y0 x1 y1
+    }
+    dict set leaf_boxes [$leaf getName] [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+  }
+  dict set flop_boxes $name [dict get $leaf_boxes [$leaf getName]]
+}
+for {set round 0} {$round < 12} {incr round} {
+  place_round $new_cells
+}
+set clamped 0
+foreach entry $eco_flops {
+  lassign [dict get $flop_boxes [lindex $entry 0]] x0 y0 x1 y1
+  lassign [dict get $place [lindex $entry 0]] x y
+  if {$x == $x0 || $x == $x1 || $y == $y0 || $y == $y1} {
+    incr clamped
+  }
+}
+puts "eco place: $clamped new flops held within [expr {$reach / $dbu}] um of their clock leaf's flops"
 
 # Keep each bank's flag in the bank's update region
 set core [$block getCoreArea]
@@ -193,47 +305,6 @@ foreach choice $eco_choices {
 }
 puts "eco place: $moved_taps pins moved to a nearer copy of their net"
 
-# Find the clock behind a clock pin: the first clock gate, else the port
-proc clock_origin {iterm} {
-  for {set depth 0} {$depth < 40} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    if {[string match sky130_fd_sc_hd__sdlclkp* [[$driver getMaster] getName]]} {
-      return [$driver getName]
-    }
-    set iterm [$driver findITerm A]
-    if {$iterm eq "NULL"} {
-      return ""
-    }
-  }
-  return ""
-}
-
-# List the start's scan flops by their clock
-set flops_by_origin [dict create]
-foreach inst [$block getInsts] {
-  if {[dict exists $new_names [$inst getName]] || ![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
-    continue
-  }
-  dict lappend flops_by_origin [clock_origin [$inst findITerm CLK]] $inst
-}
-
 # Find the pin that takes a flop's output next on its scan chain: a scan
 # input, or the input of a buffer that serves the scan path alone (a hold
 # buffer), whose loads are scan inputs, scan ports or more such buffers
@@ -279,25 +350,14 @@ proc scan_successor {flop} {
 # drives what that flop drove on the chain, so the chain stays within one
 # clock. Where no such pin is found, it goes just ahead of the flop instead.
 set chained {}
+set leaf_loads [dict create]
 foreach entry $eco_flops {
   lassign $entry name origin
   set inst [$block findInst $name]
-  if {![dict exists $flops_by_origin $origin]} {
-    puts stderr "eco place: no start flop is clocked from $origin, for $name"
-    exit 1
-  }
   lassign [cell_center $inst] x y
-  set nearest ""
-  set nearest_distance 0
-  foreach flop [dict get $flops_by_origin $origin] {
-    lassign [cell_center $flop] fx fy
-    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-    if {$nearest eq "" || $distance < $nearest_distance} {
-      set nearest $flop
-      set nearest_distance $distance
-    }
-  }
-  [$inst findITerm CLK] connect [[$nearest findITerm CLK] getNet]
+  lassign [nearest_flop [dict get $flops_by_origin $origin] $x $y] nearest nearest_distance
+  set leaf [[$nearest findITerm CLK] getNet]
+  dict lappend leaf_loads [$leaf getName] $inst
   [$inst findITerm SCE] connect [[$nearest findITerm SCE] getNet]
   set successor [scan_successor $nearest]
   if {$successor ne ""} {
@@ -314,12 +374,75 @@ foreach entry $eco_flops {
     set side "ahead of"
   }
   lappend chained [format "%s clock %s leaf %s, %s %s (%.1f um)" $name $origin \
-    [[[$nearest findITerm CLK] getNet] getName] $side [$nearest getName] [expr {double($nearest_distance) / $dbu}]]
+    [$leaf getName] $side [$nearest getName] [expr {double($nearest_distance) / $dbu}]]
 }
 foreach line $chained {
   puts "eco place: $line"
 }
-puts "eco place: [llength $chained] new flops on clock leaves and scan chains"
+puts "eco place: [llength $chained] new flops on scan chains"
+
+# Give each leaf's new flops a leaf buffer of their own, beside the leaf's
+# driver and on the same parent net, unless a single new flop lies close
+# The new leaf has as many buffers above it as its neighbour, so the insertion
+# delay stays balanced, and the start leaf keeps its loads and slew.
+set eco_clock_cells {}
+dict for {leaf_name flops} $leaf_loads {
+  set leaf [$block findNet $leaf_name]
+  set driver ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  lassign [cell_center $driver] dx dy
+  set sum_x 0.0
+  set sum_y 0.0
+  set farthest 0
+  foreach flop $flops {
+    lassign [cell_center $flop] fx fy
+    set sum_x [expr {$sum_x + $fx}]
+    set sum_y [expr {$sum_y + $fy}]
+    set farthest [expr {max($farthest, abs($fx - $dx) + abs($fy - $dy))}]
+  }
+  set input [$driver findITerm A]
+  if {[llength $flops] == 1 && $farthest <= 60 * $dbu || $input eq "NULL"} {
+    foreach flop $flops {
+      [$flop findITerm CLK] connect $leaf
+    }
+    puts [format "eco place: %d new flops on %s, %.1f um from its driver" [llength $flops] $leaf_name [expr {double($farthest) / $dbu}]]
+    continue
+  }
+  set size [expr {[llength $flops] > 8 ? 16 : 8}]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size]
+  set index [expr {[llength $eco_clock_cells] + 1}]
+  set buffer [odb::dbInst_create $block $master eco_clock_$index]
+  set net [odb::dbNet_create $block eco_clock_net_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$input getNet]
+  [$buffer findITerm X] connect $net
+  foreach flop $flops {
+    [$flop findITerm CLK] connect $net
+  }
+
+  # Put it beside the driver, at most 20 um toward its flops
+  set toward_x [expr {$sum_x / [llength $flops] - $dx}]
+  set toward_y [expr {$sum_y / [llength $flops] - $dy}]
+  set length [expr {max(abs($toward_x) + abs($toward_y), 1.0)}]
+  set step [expr {min(1.0, 20.0 * $dbu / $length)}]
+  set x [expr {round($dx + $step * $toward_x - [$master getWidth] / 2)}]
+  set y [expr {round($dy + $step * $toward_y - [$master getHeight] / 2)}]
+  $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+    [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+  dict set new_names [$buffer getName] 1
+  dict set place [$buffer getName] [cell_center $buffer]
+  lappend eco_clock_cells [$buffer getName]
+  puts [format "eco place: eco_clock_%d (%s) beside %s takes %d new flops of %s, up to %.1f um from its driver" $index \
+    [$master getName] [$driver getName] [llength $flops] $leaf_name [expr {double($farthest) / $dbu}]]
+}
+puts "eco place: [llength $eco_clock_cells] new clock leaf buffers"
+
 # Buffer each tap of a start net that lies far from a weak driver, or very far
 # The buffer sits by the driver, so the start net gains one short load, and
 # the new net behind it can be repaired without touching the start's wires.
@@ -384,9 +507,10 @@ puts "eco place: [llength $eco_tap_cells] tap buffers"
 set state [open [file join $eco_dir eco_taps.tcl] w]
 puts $state "# Written by the ECO placement stage"
 puts $state [list set eco_tap_cells $eco_tap_cells]
+puts $state [list set eco_clock_cells $eco_clock_cells]
 close $state
 
-# Legalize the tap buffers
+# Legalize the tap and clock buffers
 legalize_new $block $new_names
 
 global_connect

@@ -95,11 +95,13 @@ proc legalize_new {block start_cells} {
 # legalization moves no start cell. A start net that
 # gained a load keeps its wires and buffers too: a buffer on a tapped increment
 # enable would lie in the bank's write data path. The tap buffers keep their
-# small input, and repair buffers the nets behind them instead.
+# small input, and repair buffers the nets behind them instead. The new clock
+# leaf buffers keep the size that placement gave them.
 proc hold_start {block start_cells start_nets value} {
   global held_places
   foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]] || [string match eco_tap_* [$inst getName]]} {
+    if {[dict exists $start_cells [$inst getName]] || [string match eco_tap_* [$inst getName]]
+        || [string match eco_clock_* [$inst getName]]} {
       $inst setDoNotTouch $value
     }
   }
@@ -343,7 +345,7 @@ proc size_for_wires {block new_names} {
 
 # The start's cells: every cell but the new ones and the fill
 set new_names [dict create]
-foreach name [concat $eco_new_cells $eco_tap_cells] {
+foreach name [concat $eco_new_cells $eco_tap_cells $eco_clock_cells] {
   dict set new_names $name 1
 }
 set start_cells [dict create]
