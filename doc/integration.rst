@@ -380,11 +380,11 @@ synchronisers, and at 0 in operation. ``scan_en`` selects shift. Shift
    * - ``scan_in[4]``, ``scan_out[4]``
      - ``clk``
      - 766 top flops
-     - 808 top flops
+     - 818 top flops
    * - ``scan_in[5]``, ``scan_out[5]``
      - ``clk``
      - 766 top flops
-     - 802 top flops
+     - 792 top flops
    * - ``scan_in[6]``, ``scan_out[6]``
      - ``clk``
      - 766 top flops

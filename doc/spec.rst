@@ -1077,12 +1077,12 @@ flops together.
      - 4
      - ``clk``
      - 766 top flops
-     - 808 top flops
+     - 818 top flops
    * - ``count_core``
      - 5
      - ``clk``
      - 766 top flops
-     - 802 top flops
+     - 792 top flops
    * - ``count_core``
      - 6
      - ``clk``

@@ -9,7 +9,8 @@ layout-count_core_eco`` applied ``eco/saturation_count.patch`` to a copy of
 the sources, synthesized it with the release's script and ran the ECO stages
 of the specification, section 'Functional ECO', on the routed database.
 Figures below are from the work tree's runs at commit 22ab8f5 and later, on
-the same start database, at ss for setup and ff for hold.
+the same start database, at ss for setup and ff for hold. The layout that
+they describe is that of commit c81f5d2.
 
 Mutant survivors before the ECO
 -------------------------------
@@ -104,12 +105,15 @@ of their connections.
 Result
 ------
 
-The stage lists 676 cells added (114 flops, 253 cells of logic, and taps,
-repair buffers and antenna diodes), 2 removed, 4 start cells resized in place
-and none moved, with 888 nets routed again. Sign-off's ``frozen`` check counts
-669 added, 2 removed, 4 resized and 0 moved. The ECO's pictures mark the new cells
-(``runs/count_core_eco.png``): the count beside the crossbar spine, the top
-node's bits in the south channel, and a flag in each bank's update region.
+The stage lists 657 cells added (114 flops, 253 cells of logic, 18 clock leaf
+buffers, 47 tap buffers, 3 isolation buffers, 219 repair buffers and 3
+antenna diodes), 2 removed, 4 start cells resized in place and none moved,
+with 865 nets routed again. Sign-off's ``frozen`` check counts 654 added, 2
+removed, 4 resized and 0 moved, and 1,476 nets whose wires differ from the
+start (the incremental route also moved some neighbours' routes). The ECO's
+picture marks the new cells (``runs/count_core_eco.png``): the count beside
+the crossbar spine, the top node's bits at the east end of the ring node in
+the south channel, and a flag in each bank's update region.
 
 .. list-table::
    :header-rows: 1
@@ -126,62 +130,65 @@ node's bits in the south channel, and a flag in each bank's update region.
      - +1.634 ns
    * - Worst hold, flat, ff
      - +0.103 ns
-     - +0.082 ns
+     - +0.093 ns
    * - Worst ``din0`` path at 12.121 ns
      - +0.761 ns (``u_bank_b0`` din0[30])
-     - +0.605 ns (``u_bank_a2`` din0[30])
+     - +0.642 ns (``u_bank_a2`` din0[30])
    * - Worst ``din0`` path at 13.333 ns
      - +1.973 ns (``u_bank_b0`` din0[30])
-     - +1.817 ns (``u_bank_a2`` din0[30])
+     - +1.854 ns (``u_bank_a2`` din0[30])
    * - Clock insertion at ss, clk, both levels
      - 5.493 ns
-     - 5.682 ns (``u_status_hold.status_hold[37]``)
+     - 5.623 ns (``u_status_hold.status_hold[26]``)
    * - Clock spread at ss, clk, both levels
      - 0.370 ns
-     - 0.548 ns
+     - 0.487 ns
+   * - Clock-pin slew at tt, top
+     - under 150 ps
+     - 135.7 ps
    * - Flat scan shift setup
      - +12.904 ns
-     - +12.371 ns
+     - +12.286 ns
    * - Partition budgets, least margin
      - 0.058 ns (hold, ``disc_hit``)
      - 0.060 ns (hold, ``disc_hit``)
    * - Scan chains 4, 5, 6, 7
      - 766, 766, 766, 1,665
-     - 808, 802, 770, 1,697
+     - 818, 792, 770, 1,697
 
 The worst flat setup is the partition's own path, which the ECO does not
-touch. The tightest new hold path is ``view_count`` into the status word
-(+0.082 ns), whose gated clock now carries the 16 new status flops. The
-``din0`` paths of a2 lost 0.16 ns to the loads on its tapped enables. The
-own checks passed on the ECO layout at both grades (work tree, commits 83434e6 to 1a03fde): flat timing with the
-clock caps, budgets, the port model, the LEF comparison with release 1.0,
-the floorplan check with every flag in its bank's update region, the supply
-feed points, the scan shift through all eight chains and the four-state
-check of the patched RTL.
+touch. The latest clock edge is now at the start bits of the status word,
+whose clock gate drives a second ``clkbuf_16`` for the 16 new bits. The
+``din0`` paths of a2 lost 0.12 ns to the loads on its tapped enables. The own
+checks passed on this layout at both grades (work tree, commit c81f5d2): flat
+timing with the clock caps, budgets, the port model, the LEF comparison with
+release 1.0, the floorplan check with every flag in its bank's update region,
+the supply feed points, the scan shift through all eight chains and the
+four-state check of the patched RTL. The port model compares the hand-off
+Liberty, so ``make handoff`` must write it from the same layout first; run
+against the previous layout's model it reported 7 ``ring_sdi``,
+``ring_shift`` and ``ring_upd`` arcs up to 0.165 ns apart.
 
 The ECO's estimate (the specification, section 'Functional ECO') counts the
 plan's 300 cells of logic and flops and about as many buffers. The plan's
 figure alone was low: the logic and flops came to 367 cells.
 
-Sign-off of the ECO
--------------------
+Clock-pin slew
+--------------
 
-``signoff run signoff/count_core_eco_82mhz.toml --record -j 7`` on this
-layout passed 30 checks, among them ``frozen`` (2 removed cells listed),
-``equiv`` and ``rtl``, ``levels``, ``goals`` (cells added and
-``bench_saturated_increments`` 8), ``bench``, ``coverage``, ``mutants``,
-``gatesim``, ``slack`` (setup +0.606 ns, hold +0.087 ns), ``electrical``,
-``ir``, ``drc`` and ``lvs``, and failed ``clocks``::
+The first layout that met every other check failed ``clocks`` at both
+grades::
 
     FAIL  clocks       14 of 16 items passed, 690 s
             fail slew/func/tt_025C_1v80: 296.3 ps (at most 150),
               u_status_hold.status_hold[37]$_DFF_P_/CLK; 202 of 2481 pins over
 
-Each new flop hangs on the leaf of the nearest start flop of its clock. The
-new status bits sit between the count and the south channel, so the status
-word's gated clock net, the status copy's leaf and some ``clk`` and
-``ring_clk`` leaves reach out to them, and the clock edge at every flop of
-those nets slows. Three attempts missed the limit:
+It hung each new flop on the leaf of the nearest start flop of its clock. The
+new status bits sat between the count and the south channel, up to 330 um
+from the flops of the status word's gated clock net, and that net (one
+``clkbuf_16`` for 49 flops, 0.348 ns at its far pins), the status copy's leaf,
+a ``ring_clk`` leaf and eight ``clk`` leaves by the count reached out to them
+or took 3 to 10 more flops each.
 
 .. list-table::
    :header-rows: 1
@@ -199,9 +206,44 @@ those nets slows. Three attempts missed the limit:
        their leaf's driver
      - 0.61 ns of slew at the buffers' outputs, which the stage's repair
        does not size on clock nets; 33 slew violations after six rounds
+   * - each new flop within 80 um of the flops on its nearest leaf, and a
+       leaf buffer of its own for each leaf's new flops, on the leaf
+       driver's parent net
+     - 135.7 ps at worst, 0 pins over; routes clean in four rounds
 
-The layout of the first table stays the ECO's, and the miss stands in
-``signoff/pending`` with this figure. Release 1.2 is therefore not signed off.
+A trial in a scratch session with placement estimates showed why the fourth
+attempt takes the leaf's parent: a ``clkbuf_16`` for the 16 new status bits
+driven from the clock gate's output, left where the bits were, slowed the
+gate's output to 0.78 ns at ss and moved their clock edge to 6.51 ns, past
+the 6.0 ns cap, while the same buffer beside the gate with the bits held
+within 80 um of the word gave 0.10 ns at tt at the new bits and 0.13 ns at
+the old ones. The stage now places 18 such buffers (``clkbuf_8``, or
+``clkbuf_16`` above eight flops) and leaves 12 single near flops on their
+start leaves. The bits held near their leaves landed in the empty stretch of
+the south channel east of the ring node and routed without violations.
+
+Sign-off of the ECO
+-------------------
+
+``signoff run signoff/count_core_eco_82mhz.toml --record -j 7`` and then
+``signoff/count_core_eco.toml`` on this layout (work tree, commit c81f5d2)
+gave SIGNOFF PASS with 31 checks each, among them ``frozen`` (the 2 removed
+cells listed), ``equiv`` and ``rtl``, ``levels``, ``goals`` (cells added and
+``bench_saturated_increments`` 8), ``bench``, ``coverage``, ``mutants`` (30
+of 30, 18 of 20 in control logic), ``gatesim``, ``clocks``, ``slack``,
+``electrical``, ``ir``, ``drc`` and ``lvs``::
+
+    PASS  clocks       16 of 16 items passed
+            slew/func/tt_025C_1v80: 135.73 ps (at most 150),
+              u_bank_a0.forward_word[1][28]$_DFF_P_/CLK; 0 of 2481 pins over
+    figures: period_ns=12.121 setup_slack_ns=0.59484 hold_slack_ns=0.095458
+    SIGNOFF PASS count_core_eco_82mhz: 31 passed; not applicable: rebuilt, faults, record
+    figures: period_ns=13.333 setup_slack_ns=1.8068 hold_slack_ns=0.095458
+    SIGNOFF PASS count_core_eco: 31 passed; not applicable: rebuilt, faults, record
+
+The worst clock pin is now a start flop, as in release 1.1, and the
+``signoff/pending`` row of the miss is removed. IR drop is 0.551% at 75 MHz
+and 0.604% at 82.5 MHz.
 
 Not run or weak
 ---------------
@@ -212,4 +254,4 @@ Not run or weak
   rests on the simulation of the plan and on sign-off's equivalence check of
   the whole netlist.
 - Each new flop joins its chain beside the nearest flop of its clock, so
-  chain 6 gained 4 flops and chain 4 gained 42.
+  chain 6 gained 4 flops and chain 4 gained 52.

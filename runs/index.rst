@@ -202,9 +202,19 @@ did not reach that figure. The record of each run gives the cause and fix.
      - 0
      - 0
      - 669 cells added, 2 removed, 4 resized, 0 moved
+   * - 21
+     - count_core ECO, c81f5d2
+     - ECO to GDS with leaf buffers for the new flops, sign-off PASS at both
+       grades
+     - +0.595
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 654 cells added, 2 removed, 4 resized, 0 moved
 
-Runs 18 to 20 are the saturated-increment ECO at 12.121 ns: run 18's slacks
-are the ECO's final report, run 20's the ECO top's sign-off.
+Runs 18 to 21 are the saturated-increment ECO at 12.121 ns: run 18's slacks
+are the ECO's final report, those of runs 20 and 21 the ECO top's sign-off.
 
 Run 11 times the ECO'd copy under the tightened constraints. Run 12's slacks
 are the top's final reports; the partition's are +0.772 ns and +0.127 ns.
@@ -235,4 +245,4 @@ Records:
 - 15_saturated_increment_eco.rst: the survivors' tests, the ECO of the saturated-increment field on the routed top, its attempts and sign-off
 
 Picture count_core_eco.png (``make image-count_core_eco``) marks the cells
-that the ECO of run 20 added.
+that the ECO of run 21 added.

@@ -41,38 +41,38 @@ count_core_eco,bench_incr_per_cycle,4
 count_core_eco,bench_lost_counts,0
 count_core_eco,bench_readout_cycles,1536
 count_core_eco,bench_saturated_increments,8
-count_core_eco,cell_area_um2,160854
+count_core_eco,cell_area_um2,160967
 count_core_eco,core_area_um2,5.81385e+06
 count_core_eco,die_area_um2,5.95809e+06
 count_core_eco,excepted_endpoints,1784
 count_core_eco,exceptions,11
-count_core_eco,hold_slack_ns,0.087498
+count_core_eco,hold_slack_ns,0.095458
 count_core_eco,max_delays_ns,149.332
 count_core_eco,period_ns,13.333
-count_core_eco,power_mw,181.338
-count_core_eco,setup_slack_ns,1.81832
+count_core_eco,power_mw,181.44
+count_core_eco,setup_slack_ns,1.80684
 count_core_eco,synth_cells,7924
 count_core_eco,timed_endpoints,17803
-count_core_eco,wire_length_um,1.34629e+06
+count_core_eco,wire_length_um,1.33377e+06
 count_core_eco_82mhz,bench_full_load_views,20
 count_core_eco_82mhz,bench_incr_latency_max,5
 count_core_eco_82mhz,bench_incr_per_cycle,4
 count_core_eco_82mhz,bench_lost_counts,0
 count_core_eco_82mhz,bench_readout_cycles,1536
 count_core_eco_82mhz,bench_saturated_increments,8
-count_core_eco_82mhz,cell_area_um2,160854
+count_core_eco_82mhz,cell_area_um2,160967
 count_core_eco_82mhz,core_area_um2,5.81385e+06
 count_core_eco_82mhz,die_area_um2,5.95809e+06
 count_core_eco_82mhz,excepted_endpoints,1784
 count_core_eco_82mhz,exceptions,11
-count_core_eco_82mhz,hold_slack_ns,0.087498
+count_core_eco_82mhz,hold_slack_ns,0.095458
 count_core_eco_82mhz,max_delays_ns,146.302
 count_core_eco_82mhz,period_ns,12.121
-count_core_eco_82mhz,power_mw,195.951
-count_core_eco_82mhz,setup_slack_ns,0.606317
+count_core_eco_82mhz,power_mw,196.063
+count_core_eco_82mhz,setup_slack_ns,0.594838
 count_core_eco_82mhz,synth_cells,7924
 count_core_eco_82mhz,timed_endpoints,17803
-count_core_eco_82mhz,wire_length_um,1.34629e+06
+count_core_eco_82mhz,wire_length_um,1.33377e+06
 strip_group,bench_full_load_views,20
 strip_group,bench_incr_latency_max,5
 strip_group,bench_incr_per_cycle,4
