@@ -243,6 +243,7 @@ Records:
 - 13_speed_grade.rst: the 82.5 MHz grade on one layout, its regions, pins and event count
 - 14_release_1_1.rst: the release run of both levels under both grades from a clean clone
 - 15_saturated_increment_eco.rst: the survivors' tests, the ECO of the saturated-increment field on the routed top, its attempts and sign-off
+- 16_release_1_2.rst: the release run of the partition and the ECO's top under both grades from a clean clone
 
 Picture count_core_eco.png (``make image-count_core_eco``) marks the cells
 that the ECO of run 21 added.
