@@ -10,22 +10,56 @@ passed=0
 failed=0
 failures=()
 
+# Count a finished check and report it
+record() {
+  local name="$1"
+  local status="$2"
+  local start="$3"
+  local end="${4:-$SECONDS}"
+  local log="$logs/$name.log"
+  if [ "$status" = 0 ]; then
+    passed=$((passed + 1))
+    echo "ci: $name: pass ($((end - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name: FAIL ($((end - start)) s), last lines of $log:"
+    tail -n 15 "$log" | sed 's/^/    /'
+  fi
+}
+
 # Run one named check and count it
 check() {
   local name="$1"
   shift
-  local log="$logs/$name.log"
   local start=$SECONDS
   echo "ci: $name: $*"
-  if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "ci: $name: pass ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "ci: $name: FAIL ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 15 "$log" | sed 's/^/    /'
-  fi
+  local status=0
+  "$@" >"$logs/$name.log" 2>&1 || status=$?
+  record "$name" "$status" "$start"
+}
+
+# Start a named check in the background, and count the started checks once
+# they end
+background=()
+start_check() {
+  local name="$1"
+  shift
+  echo "ci: $name: $* (in the background)"
+  rm -f "$logs/$name.status"
+  ( status=0; "$@" >"$logs/$name.log" 2>&1 || status=$?; echo "$status $SECONDS" >"$logs/$name.status" ) &
+  background+=("$name:$!:$SECONDS")
+}
+
+finish_checks() {
+  local entry name pid start status end
+  for entry in "${background[@]}"; do
+    IFS=: read -r name pid start <<<"$entry"
+    wait "$pid"
+    read -r status end <"$logs/$name.status" || status=missing
+    record "$name" "$status" "$start" "$end"
+  done
+  background=()
 }
 
 # Compare the locked limits
@@ -37,11 +71,15 @@ check design-json python3 scripts/design_json.py --check
 # Apply the ECO's patch to a copy of the sources, which the top's checks take
 check eco-source make eco-source
 
-# Run the function checks of the partition and of the ECO's top
-check function-strip_group signoff run signoff/strip_group.toml --only lock,design,bench,coverage,mutants \
+# Run the function checks of the partition and of the ECO's top side by side
+# Each spends minutes in a few long bench runs that leave most cores idle, and
+# the other level's runs take them. One after the other they took 21 minutes
+# on 8 cores.
+start_check function-strip_group signoff run signoff/strip_group.toml --only lock,design,bench,coverage,mutants \
   --out "$logs/signoff_strip_group" -j "$jobs"
-check function-count_core_eco signoff run signoff/count_core_eco.toml --only lock,design,bench,coverage,mutants \
+start_check function-count_core_eco signoff run signoff/count_core_eco.toml --only lock,design,bench,coverage,mutants \
   --out "$logs/signoff_count_core_eco" -j "$jobs"
+finish_checks
 
 # Repeat at the 82.5 MHz grade's period only the bench runs whose outcome the
 # period can change: it moves clk edges against ring_clk edges, so the runs of
