@@ -74,7 +74,7 @@ check eco-source make eco-source
 # Run the function checks of the partition and of the ECO's top side by side
 # Each spends minutes in a few long bench runs that leave most cores idle, and
 # the other level's runs take them. One after the other they took 21 minutes
-# on 8 cores.
+# with 8 jobs.
 start_check function-strip_group signoff run signoff/strip_group.toml --only lock,design,bench,coverage,mutants \
   --out "$logs/signoff_strip_group" -j "$jobs"
 start_check function-count_core_eco signoff run signoff/count_core_eco.toml --only lock,design,bench,coverage,mutants \
