@@ -295,3 +295,93 @@ results.
      - the ``four_lanes`` and ``drain`` cases of the ECO's bench run, and an
        assertion in the count that the two banks of one lane never flag at
        one edge
+
+Review of the power recovery
+----------------------------
+
+The plan for the clock gating of release 1.3 was reviewed before the RTL
+change, against the power record of release 1.2 (run record 17), the
+partition's budgets and its clock tree. Each fault below was shown by working
+the case through the plan, and the specification's section "Power recovery in
+the partition (release 1.3)" holds its fix. The release 1.3 run record names
+the runs that cover each item and their results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 31 27 27
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - PR-1
+     - high
+     - Forcing every gate open from ``rst_n`` puts each gate's enable on the
+       reset path: with its 8.0 ns input delay, a gate's check stricter than
+       a reset flop's recovery and its clock earlier than its flops, the
+       enables come out about -0.2 to -0.9 ns at 12.121 ns. Forcing the
+       queue gates also loads 832 queue bits during every reset, which the
+       ungated design holds.
+     - Only the gates of the unreset window, compare and decision registers
+       are forced open, from ``run`` (a top flop cleared by the core reset,
+       6.4 ns budget), while which the capture register loads zeros. The
+       queue and capture gates take no force.
+     - partition sign-off at both grades (the gating checks on ``run``),
+       ``make xcheck`` (the four-state check of the gated RTL from unknown
+       state), the locked bench's reset runs (test=reset_core,
+       test=reset_both), and the formal check ``make gate_proof-strip_group``
+   * - PR-2
+     - medium
+     - A gate at the root of its cluster adds a stage: ``sdlclkp_1`` drives
+       about five clock pins within the 150 ps slew limit, so each gated flop
+       sees one stage more (0.4 to 0.5 ns at ss), which lifts the flat
+       insertion towards the 6.0 ns cap or spreads the clock. The shared
+       wrapper is in the top's frozen RTL.
+     - The window, compare, decision, Compton and capture groups take the
+       partition's own wrapper ``sg_clock_gate`` (``sdlclkp_4``); the tree
+       builder copies a gate where its flops need it, so that each copy
+       drives its flops in the place of a leaf inverter pair. The clock tree
+       stage reports gated and free leaves' insertion and spread at ss and ff
+       against their limits, and the flow stops on a miss.
+     - the partition's clock leaves report (``make clock_tree-strip_group``
+       writes reports/clock_leaves_ss.rpt and clock_leaves_ff.rpt), flat
+       timing at both grades (insertion and spread caps), the clock slew in
+       both levels' sign-off
+   * - PR-3
+     - medium
+     - The proof that a stopped group would have loaded the value it holds
+       cannot sit in the locked testbench, and an ungated copy in the RTL
+       would be synthesized.
+     - A formal check of the project's own: the synthesized partition, each
+       gate taken as the enable of its flops, proved equal register by
+       register to the ungated RTL of release 1.2, so that for each group
+       not enable implies next value equals stored value. It is seen to fail
+       on an enable that leaves out one input. Sign-off's own proof replaces
+       power-saving mutants; a survivor gets a test of the project's own.
+     - ``make gate_proof-strip_group`` and ``make gate_fault-strip_group``
+       (both in CI and in ``make signoff``), sign-off's mutant check of the
+       partition
+   * - PR-4
+     - low
+     - The decision register's Compton and merged flags are 1 in about a
+       third of the cycles, so a gate held to the equality rule saves about
+       0.5 mW, not 1.4 mW. Gating by the candidate's valid bit makes the
+       flags differ whenever valid is 0.
+     - Estimate corrected. The decision register is gated by the equality
+       rule: valid, merged and level behind their channel's gate, and the
+       Compton flags by strip, so its flags equal release 1.2's in every
+       cycle and no exception is needed.
+     - ``make gate_proof-strip_group`` (groups decision and compton), the
+       locked bench's merge and Compton runs
+   * - PR-5
+     - low
+     - The gates (about 6,900 um2 for 352) and their enables (4,000 to
+       5,500 um2) take more than the 9,400 um2 of the removed queue
+       feedback muxes, about 0.3 to 1.6 points on a partition at 50.2% in a
+       fixed outline.
+     - Each group's area counted before the RTL (the specification's table)
+       and the utilisation after repair measured; nothing of the function is
+       removed.
+     - the partition's utilisation after repair (reports/repair_summary.rpt)
+       and placement check, given in the release 1.3 run record

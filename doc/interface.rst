@@ -255,6 +255,13 @@ to ``u_sg(p).edge_e_out``. It ties ``u_sg0.edge_w_in`` and ``u_sg3.edge_e_in``
 to 0. The ring runs from ``ring_sdi`` through the top node and ``u_sg0`` to
 ``u_sg3`` to ``ring_sdo``.
 
+From release 1.3 the partition stops the clocks of its window, compare,
+decision, capture and queue registers in the cycles where they would load the
+value they hold. No port of the partition or of the core changes in any
+cycle: every register holds in every cycle the value it held in release 1.2,
+which the formal check of the gates proves register by register, and the
+partition's pins and budgets are those of release 1.2.
+
 Transfers
 ---------
 

@@ -1197,6 +1197,122 @@ after the reset reloads the held word before the core uses it. No run tells
 either apart at a port. The draws of the ECO's configurations are recorded
 with the ECO's sign-off.
 
+Power recovery in the partition (release 1.3)
+----------------------------------------------
+
+The power record of release 1.2 (run record 17, sign-off's power report of the
+release run of release 1.2) puts 24.59 mW at 75 MHz and 26.99 mW at
+82.5 MHz in each partition, 68% of it in its 5,756 flops and 29% in its clock
+tree, while the window, compare, decision, capture and queue registers hold
+zeros or their old value in nearly every cycle. Release 1.3 stops the clock
+of each of these register groups in the cycles where it would load the value
+it holds. The target is a partition of at most 14.7 mW at 75 MHz and
+16.2 mW at 82.5 MHz on the same workload, and a core of at most 141.9 mW and
+152.9 mW; the partition's pins, outline, port budgets, scan chains and every
+cycle at the core's ports stay as in release 1.2.
+
+Each gate is an ``sdlclkp`` cell behind a clock gate wrapper, with its test
+enable on ``scan_en``, so that shift clocks every flop. The partition's own
+wrapper ``sg_clock_gate`` holds the four-times cell ``sdlclkp_4``, for groups
+of more than eight flops; the queue's small groups take the shared
+``clock_gate`` wrapper (``sdlclkp_1``), which stays as it is. An enable is an
+OR of registered signals only: the group's own stored bits, the stage before
+it, or the discriminator inputs.
+
+.. list-table:: Gated groups of the partition
+   :header-rows: 1
+   :widths: 15 12 9 34 10 10
+
+   * - Group
+     - Flops
+     - Gates
+     - Enable (the clock runs when it is 1)
+     - Estimate saved, 75 MHz
+     - Area estimate
+   * - channel: window (26), compare (8) and decision valid, merged and
+       level (4) of one channel
+     - 3,648 (96 x 38)
+     - 96 ``sg_clock_gate``
+     - ``~run``, or the channel's compare input (hit or neighbour hit of
+       the next code), or any stored bit of the channel's compare, window or
+       decision registers
+     - 7.7 mW
+     - 11,800 um2
+   * - Compton flags of one strip
+     - 96 (8 x 12)
+     - 8 ``sg_clock_gate``
+     - ``~run``, or any stored compare or window bit of the strip's 12
+       channels, or any stored Compton flag of the strip
+     - 0.1 mW
+     - 700 um2
+   * - capture codes of one strip
+     - 288 (8 x 36)
+     - 8 ``sg_clock_gate``
+     - any of the strip's 48 discriminator inputs, or any stored code bit
+       of the strip
+     - 0.75 mW
+     - 1,400 um2
+   * - queue slot index
+     - 384 (96 x 4)
+     - 96 ``clock_gate``
+     - the slot's accept
+     - 1.2 mW
+     - 1,800 um2
+   * - queue FIFO entry
+     - 448 (64 x 7)
+     - 64 ``clock_gate``
+     - a push to this entry
+     - 1.3 mW
+     - 1,500 um2
+   * - queue feedback muxes, removed
+     -
+     -
+     -
+     -
+     - -9,400 um2
+   * - clock tree below the gates, less the gates' own clock pins
+     -
+     -
+     -
+     - 1.5 mW
+     -
+
+The estimates take the share of cycles in which each enable is 1 from the
+workload's activity in run record 17: a channel's window and compare fields
+are non-zero in about a third of the cycles, a strip's discriminators fire in
+about a fifth, and a queue slot or entry loads in under 1% of them. The flops'
+internal power is taken as falling with their clock, and the tree below the
+gates (release 1.2's 450 leaf inverters drew 4.3 mW) as running only when its
+gate is open. In all, about 12.5 mW of 24.6 mW is saved at 75 MHz, leaving
+about 12 mW against the 14.7 mW target. The area estimate, about 7,800 um2 in
+all, was counted from the cells' Liberty areas before the RTL; synthesis gave
+198,539 um2 against release 1.2's 189,500 um2 (+9,039 um2).
+
+Rules:
+
+- The window, compare and decision registers have no reset. Their gates are
+  forced open while ``run`` is 0, when the capture register loads zeros, so
+  that the reset's minimum length still flushes every position; the force is
+  not taken from ``rst_n``, whose budget leaves no room for a gate's enable.
+  The valid bit keeps its reset. The capture and queue gates take no force:
+  their registers hold through a reset in release 1.2 as well.
+- The decision register is gated by the rule above, not by its valid bit, so
+  no exception is needed: its flags equal release 1.2's in every cycle.
+- No port changes in any cycle: each register holds in every cycle the value
+  it held in release 1.2. The formal check (``make gate_proof-strip_group``)
+  proves the synthesized partition, each clock gate taken as the enable of its
+  flops, equal to the ungated partition of release 1.2 register by register,
+  so that for every register, in every state, a closed gate implies that the
+  ungated next value equals the stored one. ``make gate_fault-strip_group``
+  shows the check failing on an enable that leaves out one input: the
+  channel's stored window bits, and the strip's stored capture codes.
+- Scan keeps its chains and their lengths, since no flop is added or removed.
+- The clock tree builder copies a gate where its flops need more than one
+  gate can drive within the slew limit, and each copy drives its flops
+  directly, in the place of the leaf inverter pair of a free branch. The
+  clock tree stage reports the insertion and spread of gated and free leaves
+  at ss and ff against their limits, and the flow stops on a miss.
+
 RTL freeze
 ----------
 
