@@ -2,6 +2,7 @@
   "top": "strip_group",
   "files": [
     "rtl/clock_gate.sv",
+    "rtl/sg_clock_gate.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/sg_capture.sv",

@@ -1323,6 +1323,10 @@ in-flight count by selection (SG-1, commit 18b3519), whose reason is the
 event-port budget that ``make budgets-82mhz`` failed by 0.065 ns. Release 1.2
 keeps this RTL unchanged. Its saturated-increment field is one patch in
 ``eco/``, which the build applies to a copy of the RTL and testbench.
+Release 1.3 changes the partition's RTL alone, for the clock gating of the
+section "Power recovery in the partition (release 1.3)"; its reason is the
+power record of release 1.2 (run record 17). The top's RTL, the ECO patch and
+the testbench stay as released.
 
 Functional ECO
 --------------

@@ -4,6 +4,7 @@ module sg_capture (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             run,
+  input  logic             scan_en,
   input  logic [383:0]     disc_hit,
   input  logic [95:0]      channel_mask,
   output logic [95:0][2:0] capture_code
@@ -27,13 +28,32 @@ module sg_capture (
     end
   end
 
-  // Register the codes
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      capture_code <= '0;
-    end else begin
-      capture_code <= next_code;
+  // Register each strip's codes on a gated clock. A strip's clock stops while
+  // none of its discriminators fires and its codes are zero, when it would
+  // load the zeros it holds. The codes are reset, so the gate takes no force.
+  for (genvar strip = 0; strip < 8; strip++) begin : g_strip
+    logic             active;
+    logic             strip_clk;
+    logic [11:0][2:0] strip_code;
+
+    assign active = (|disc_hit[48*strip +: 48]) | (|strip_code);
+
+    sg_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (active),
+      .scan_en   (scan_en),
+      .gated_clk (strip_clk)
+    );
+
+    always_ff @(posedge strip_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        strip_code <= '0;
+      end else begin
+        strip_code <= next_code[12*strip +: 12];
+      end
     end
+
+    assign capture_code[12*strip +: 12] = strip_code;
   end
 
 endmodule

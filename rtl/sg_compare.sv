@@ -1,7 +1,7 @@
 // Neighbour compare
 
 module sg_compare (
-  input  logic             clk,
+  input  logic [95:0]      channel_clk,
   input  logic [95:0][2:0] capture_code,
   input  logic [35:0]      edge_w_in,
   input  logic [35:0]      edge_e_in,
@@ -9,7 +9,9 @@ module sg_compare (
   output logic [95:0]      neighbour_hit,
   output logic [95:0]      beaten,
   output logic [95:0][3:1] region_above,
-  output logic [95:0][1:0] level
+  output logic [95:0][1:0] level,
+  output logic [95:0]      input_active,
+  output logic [95:0]      stored_active
 );
 
   // Bit k of a grid cell is set when its code exceeds k. Row 0 is the west
@@ -82,14 +84,34 @@ module sg_compare (
     end
   end
 
-  // Register window position 0. No reset: the clock runs during reset while capture
-  // holds zero, so the minimum reset length flushes the window.
-  always_ff @(posedge clk) begin
-    hit <= next_hit;
-    neighbour_hit <= next_neighbour_hit;
-    beaten <= next_beaten;
-    region_above <= next_region_above;
-    level <= next_level;
+  // Flag channels with a code in their neighbourhood. Every next field is
+  // zero without one, since each is an OR of thermometer bits of those codes.
+  assign input_active = next_hit | next_neighbour_hit;
+
+  // Register window position 0 on each channel's gated clock. No reset: the
+  // gate is held open while run is 0, when capture holds zero, so the minimum
+  // reset length flushes the window.
+  for (genvar channel = 0; channel < 96; channel++) begin : g_register
+    logic       stored_hit;
+    logic       stored_neighbour_hit;
+    logic       stored_beaten;
+    logic [3:1] stored_region_above;
+    logic [1:0] stored_level;
+
+    always_ff @(posedge channel_clk[channel]) begin
+      stored_hit <= next_hit[channel];
+      stored_neighbour_hit <= next_neighbour_hit[channel];
+      stored_beaten <= next_beaten[channel];
+      stored_region_above <= next_region_above[channel];
+      stored_level <= next_level[channel];
+    end
+
+    assign hit[channel] = stored_hit;
+    assign neighbour_hit[channel] = stored_neighbour_hit;
+    assign beaten[channel] = stored_beaten;
+    assign region_above[channel] = stored_region_above;
+    assign level[channel] = stored_level;
+    assign stored_active[channel] = stored_hit | stored_neighbour_hit | stored_beaten | (|stored_region_above) | (|stored_level);
   end
 
 endmodule

@@ -5,6 +5,10 @@ module sg_decide #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      run,
+  input  logic                      scan_en,
+  input  logic [95:0]               channel_clk,
+  input  logic [95:0]               channel_active,
   input  logic [2:0]                window_length,
   input  logic [2*W-2:0][95:0]      hit,
   input  logic [2*W-2:0][95:0]      neighbour_hit,
@@ -14,7 +18,8 @@ module sg_decide #(
   output logic [95:0]               decision_valid,
   output logic [95:0]               decision_compton,
   output logic [95:0]               decision_merged,
-  output logic [95:0][1:0]          decision_level
+  output logic [95:0][1:0]          decision_level,
+  output logic [95:0]               stored_active
 );
 
   localparam int CANDIDATE = W - 1;
@@ -85,20 +90,57 @@ module sg_decide #(
     end
   end
 
-  // Register the decision. The flags and level are read only with a valid
-  // decision, so they need no reset.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      decision_valid <= '0;
-    end else begin
-      decision_valid <= next_valid;
+  // Register each candidate's valid bit, merged flag and level on its
+  // channel's gated clock. They are computed from the channel's own compare
+  // and window registers, so they are zero while these hold zeros; the
+  // channel's gate stays open while they hold anything, and while run is 0.
+  // The flags and level are read only with a valid decision, so they need no
+  // reset.
+  for (genvar channel = 0; channel < 96; channel++) begin : g_register
+    logic       stored_valid;
+    logic       stored_merged;
+    logic [1:0] stored_level;
+
+    always_ff @(posedge channel_clk[channel] or negedge rst_n) begin
+      if (!rst_n) begin
+        stored_valid <= 1'b0;
+      end else begin
+        stored_valid <= next_valid[channel];
+      end
     end
+
+    always_ff @(posedge channel_clk[channel]) begin
+      stored_merged <= next_merged[channel];
+      stored_level <= level[CANDIDATE][channel];
+    end
+
+    assign decision_valid[channel] = stored_valid;
+    assign decision_merged[channel] = stored_merged;
+    assign decision_level[channel] = stored_level;
+    assign stored_active[channel] = stored_valid | stored_merged | (|stored_level);
   end
 
-  always_ff @(posedge clk) begin
-    decision_compton <= next_compton;
-    decision_merged <= next_merged;
-    decision_level <= level[CANDIDATE];
+  // Register each strip's Compton flags on the strip's gated clock. A flag
+  // reads the window hits of the strip's other channels, so the clock stops
+  // while every channel of the strip holds zeros in its compare and window
+  // registers and the flags are zero, when it would load the zeros it holds.
+  // The gate stays open while run is 0, since the flags have no reset.
+  for (genvar strip = 0; strip < 8; strip++) begin : g_compton
+    logic        compton_clk;
+    logic [11:0] stored_compton;
+
+    sg_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (~run | (|channel_active[12*strip +: 12]) | (|stored_compton)),
+      .scan_en   (scan_en),
+      .gated_clk (compton_clk)
+    );
+
+    always_ff @(posedge compton_clk) begin
+      stored_compton <= next_compton[12*strip +: 12];
+    end
+
+    assign decision_compton[12*strip +: 12] = stored_compton;
   end
 
 endmodule

@@ -3,6 +3,7 @@
 module sg_strip_queue (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [63:0]      bin_map,
   input  logic [11:0]      decision_valid,
   input  logic [11:0]      decision_compton,
@@ -86,12 +87,23 @@ module sg_strip_queue (
     end
   end
 
+  // Load a slot's index on its own gated clock when it accepts
   for (genvar segment = 0; segment < 12; segment++) begin : g_slot
-    always_ff @(posedge clk) begin
-      if (accept[segment]) begin
-        slot_index[segment] <= decision_index[segment];
-      end
+    logic       slot_clk;
+    logic [3:0] stored_index;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (accept[segment]),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      stored_index <= decision_index[segment];
     end
+
+    assign slot_index[segment] = stored_index;
   end
 
   // Count lost and discarded events of this strip. Every kept event that
@@ -134,11 +146,23 @@ module sg_strip_queue (
     end
   end
 
-  // Write the FIFO entry
-  always_ff @(posedge clk) begin
-    if (push) begin
-      fifo_entry[write_pointer[2:0]] <= {pick_segment, pick_bin};
+  // Write the FIFO entry on its own gated clock at a push
+  for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+    logic       entry_clk;
+    logic [6:0] stored_entry;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push & (write_pointer[2:0] == 3'(entry))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored_entry <= {pick_segment, pick_bin};
     end
+
+    assign fifo_entry[entry] = stored_entry;
   end
 
   // Read the head

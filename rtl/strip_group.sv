@@ -30,6 +30,11 @@ module strip_group #(
   logic [2:0]                window_length;
   logic [63:0]               bin_map;
   logic [95:0][2:0]          capture_code;
+  logic [95:0]               channel_clk;
+  logic [95:0]               input_active;
+  logic [95:0]               compare_active;
+  logic [95:0]               window_active;
+  logic [95:0]               decision_active;
   logic [95:0]               entry_hit;
   logic [95:0]               entry_neighbour_hit;
   logic [95:0]               entry_beaten;
@@ -67,6 +72,7 @@ module strip_group #(
     .clk          (clk),
     .rst_n        (rst_n),
     .run          (run),
+    .scan_en      (scan_en),
     .disc_hit     (disc_hit),
     .channel_mask (channel_mask),
     .capture_code (capture_code)
@@ -76,9 +82,23 @@ module strip_group #(
   assign edge_w_out = capture_code[11:0];
   assign edge_e_out = capture_code[95:84];
 
+  // Gate each channel's compare, window and decision registers. A channel's
+  // clock stops when its neighbourhood holds no code and its registers hold
+  // zeros, so that they would load the zeros they hold. The gates stay open
+  // while run is 0, so that the reset's flush reaches every position.
+  for (genvar channel = 0; channel < 96; channel++) begin : g_channel_gate
+    sg_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (~run | input_active[channel] | compare_active[channel] | window_active[channel] |
+                  decision_active[channel]),
+      .scan_en   (scan_en),
+      .gated_clk (channel_clk[channel])
+    );
+  end
+
   // Compare with the neighbours
   sg_compare u_compare (
-    .clk           (clk),
+    .channel_clk   (channel_clk),
     .capture_code  (capture_code),
     .edge_w_in     (edge_w_in),
     .edge_e_in     (edge_e_in),
@@ -86,14 +106,16 @@ module strip_group #(
     .neighbour_hit (entry_neighbour_hit),
     .beaten        (entry_beaten),
     .region_above  (entry_region_above),
-    .level         (entry_level)
+    .level         (entry_level),
+    .input_active  (input_active),
+    .stored_active (compare_active)
   );
 
   // Hold the window
   sg_window #(
     .W (W)
   ) u_window (
-    .clk                 (clk),
+    .channel_clk         (channel_clk),
     .entry_hit           (entry_hit),
     .entry_neighbour_hit (entry_neighbour_hit),
     .entry_beaten        (entry_beaten),
@@ -103,7 +125,8 @@ module strip_group #(
     .neighbour_hit       (window_neighbour_hit),
     .region_above        (window_region_above),
     .beaten              (window_beaten),
-    .level               (window_level)
+    .level               (window_level),
+    .stored_active       (window_active)
   );
 
   // Decide each candidate
@@ -112,6 +135,10 @@ module strip_group #(
   ) u_decide (
     .clk              (clk),
     .rst_n            (rst_n),
+    .run              (run),
+    .scan_en          (scan_en),
+    .channel_clk      (channel_clk),
+    .channel_active   (compare_active | window_active),
     .window_length    (window_length),
     .hit              (window_hit),
     .neighbour_hit    (window_neighbour_hit),
@@ -121,7 +148,8 @@ module strip_group #(
     .decision_valid   (decision_valid),
     .decision_compton (decision_compton),
     .decision_merged  (decision_merged),
-    .decision_level   (decision_level)
+    .decision_level   (decision_level),
+    .stored_active    (decision_active)
   );
 
   // Queue the events per strip
@@ -129,6 +157,7 @@ module strip_group #(
     sg_strip_queue u_queue (
       .clk              (clk),
       .rst_n            (rst_n),
+      .scan_en          (scan_en),
       .bin_map          (bin_map),
       .decision_valid   (decision_valid[12*strip +: 12]),
       .decision_compton (decision_compton[12*strip +: 12]),
