@@ -92,6 +92,8 @@ help:
 	@echo "make scan_shift-LEVEL    shift a pattern through every scan chain of the routed netlist"
 	@echo "make xcheck              four-state simulation of the top's RTL, no unknown control output after reset"
 	@echo "make lef_check           the partition's and the top's LEF against release 1.0's"
+	@echo "make gate_proof-strip_group  prove each clock gate's group equal to release 1.2's ungated partition"
+	@echo "make gate_fault-strip_group  the same proof on enables that leave out one input, which must fail"
 
 # Stamp a stage's inputs by content, so that it runs again only when they change
 define stamp
@@ -141,7 +143,7 @@ export SG_DIR := $(SG)
 export SG_NETLIST := $(SYNTH_NETLIST_strip_group)
 export SG_SDC := $(SDC_strip_group_flow)
 FLOORPLAN_SCRIPTS := flow/strip_group/floorplan.tcl flow/strip_group/pdn.tcl flow/common/scan_swap.tcl
-PLACE_SCRIPTS := flow/strip_group/place.tcl flow/common/scan_stitch.tcl
+PLACE_SCRIPTS := flow/strip_group/place.tcl flow/common/scan_stitch.tcl flow/common/clock_trace.tcl
 
 .PHONY: floorplan-strip_group place-strip_group check-strip_group
 floorplan-strip_group: $(SG)/floorplan.odb
@@ -179,6 +181,13 @@ $(eval $(call layout_stage,global_route,repaired,global_route))
 $(eval $(call layout_stage,route,global_route,routed))
 $(eval $(call layout_stage,fill,routed,final))
 $(SG)/final.def: $(SG)/final.odb
+
+# Gated and free leaves of the tree at each corner, held to their limits before
+# the flow goes on: repair starts only once both reports pass
+$(SG)/reports/clock_leaves_%.rpt: $(SG)/clock_tree.odb flow/strip_group/clock_leaves.tcl flow/common/clock_trace.tcl
+	LEAF_CORNER=$* $(call layout,flow/strip_group/clock_leaves.tcl,$(SG)/logs/clock_leaves_$*.log)
+
+$(SG)/repaired.odb: $(SG)/reports/clock_leaves_ss.rpt $(SG)/reports/clock_leaves_ff.rpt
 
 .PHONY: clock_tree-strip_group repair-strip_group global_route-strip_group route-strip_group fill-strip_group
 clock_tree-strip_group: $(SG)/clock_tree.odb
@@ -292,7 +301,7 @@ $(CHECKS)/strip_group/placed.v: $(CHECKS)/strip_group/placed.inputs
 
 # Equivalence of a partition netlist with the RTL, with scan_en held at 0 and
 # the scan outputs, which the RTL ties low, left out of both
-# $(call equivalence_rules,NAME,NETLIST)
+# $(call equivalence_rules,NAME,NETLIST,EXTRA_JOB_LINES)
 EQUIV_NETLIST_strip_group ?= $(CHECKS)/strip_group/placed.v
 EQUIV_ROUTED_NETLIST_strip_group ?= $(SG)/final.v
 
@@ -312,11 +321,13 @@ $(CHECKS)/$(1)_strip_group/in/netlist.v: $(CHECKS)/$(1)_strip_group/in/netlist.i
 .PHONY: $(1)_steps-strip_group
 $(1)_steps-strip_group: $(CHECKS)/$(1)_strip_group/in/reference.v $(CHECKS)/$(1)_strip_group/in/netlist.v
 	@echo "$(1)-strip_group: proving $(2) equal to the RTL, scan_en held at 0"
-	@$$(call equivalence_job,$(CHECKS)/$(1)_strip_group/job.yaml,strip_group,clk ring_clk,scan_en: 0)
+	@$$(call equivalence_job,$(CHECKS)/$(1)_strip_group/job.yaml,strip_group,clk ring_clk,scan_en: 0,$(3))
 	$$(call equivalence,$(CHECKS)/$(1)_strip_group) 2>&1 | tee $(abspath $(CHECKS)/$(1)_strip_group/equivalence.log)
 endef
+# The clock tree builder copies clock gates, so the routed netlist's registers
+# may take copies of a gate
 $(eval $(call equivalence_rules,equiv,$(EQUIV_NETLIST_strip_group)))
-$(eval $(call equivalence_rules,equiv_routed,$(EQUIV_ROUTED_NETLIST_strip_group)))
+$(eval $(call equivalence_rules,equiv_routed,$(EQUIV_ROUTED_NETLIST_strip_group),"cloned_gates: allow"))
 
 # Scan shift simulation of a routed netlist through every chain, with the chain
 # lengths traced in the stitched database
@@ -397,6 +408,7 @@ FORCE:
 -include scripts/budgets.mk
 -include scripts/reports.mk
 -include scripts/lef_check.mk
+-include scripts/gate_proof.mk
 
 # Flat timing of both levels, each mode at ss and ff, with the clock caps
 FLAT ?= $(BUILD)/flat
@@ -546,6 +558,7 @@ $(foreach grade,$(GRADES),$(eval $(call grade_rules,$(grade))))
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := lef_check check-count_core check-count_core_eco check-power-sources scan_shift-strip_group scan_shift-count_core xcheck equiv_routed-strip_group \
+    gate_proof-strip_group gate_fault-strip_group \
     $(foreach grade,$(GRADES),$(addsuffix -$(grade),$(GRADE_CHECKS)))
 
 .PHONY: signoff
@@ -562,7 +575,15 @@ gate-strip_group: $(SG)/placed.odb flow/common/place_gate.tcl
 
 # Partition layout picture
 .PHONY: image-strip_group
-image-strip_group: $(SG)/strip_group_final.png
+image-strip_group: $(SG)/strip_group_final.png $(SG)/strip_group_gates.png
+
+# The clock gates in red and the flops on their outputs in blue
+$(SG)/reports/gate_cells.txt: $(SG)/final.odb flow/strip_group/gate_cells.tcl
+	GATE_CELLS=$@ $(call layout,flow/strip_group/gate_cells.tcl,$(SG)/logs/gate_cells.log)
+
+$(SG)/strip_group_gates.png: $(SG)/final.gds $(SG)/reports/gate_cells.txt flow/common/image_marks.py
+	klayout -zz -r flow/common/image_marks.py -rd gds=$(SG)/final.gds -rd cells=$(SG)/reports/gate_cells.txt \
+	  -rd out=$@ -rd width=900
 
 $(SG)/strip_group_final.png: $(SG)/final.def flow/strip_group/image.tcl
 	IMAGE_WIDTH=700 $(TOP_IMAGE_TOOL) flow/strip_group/image.tcl 2>&1 | tee $(SG)/logs/image.log

@@ -338,12 +338,13 @@ the runs that cover each item and their results.
        sees one stage more (0.4 to 0.5 ns at ss), which lifts the flat
        insertion towards the 6.0 ns cap or spreads the clock. The shared
        wrapper is in the top's frozen RTL.
-     - The window, compare, decision, Compton and capture groups take the
-       partition's own wrapper ``sg_clock_gate`` (``sdlclkp_4``); the tree
-       builder copies a gate where its flops need it, so that each copy
-       drives its flops in the place of a leaf inverter pair. The clock tree
-       stage reports gated and free leaves' insertion and spread at ss and ff
-       against their limits, and the flow stops on a miss.
+     - Every new gate takes the partition's own wrapper ``sg_clock_gate``
+       (``sdlclkp_4``); the tree builder copies a gate where its flops need
+       it, so that each copy drives its flops in the place of a leaf inverter
+       pair. The clock tree stage reports gated and free leaves' insertion and
+       spread at ss and ff against their limits, and the flow stops on a
+       miss. The gated tree's latest leaf still rose by 0.256 ns at ss
+       against the 0.2 ns aimed at (release 1.3 run record).
      - the partition's clock leaves report (``make clock_tree-strip_group``
        writes reports/clock_leaves_ss.rpt and clock_leaves_ff.rpt), flat
        timing at both grades (insertion and spread caps), the clock slew in
@@ -372,8 +373,9 @@ the runs that cover each item and their results.
        rule: valid, merged and level behind their channel's gate, and the
        Compton flags by strip, so its flags equal release 1.2's in every
        cycle and no exception is needed.
-     - ``make gate_proof-strip_group`` (groups decision and compton), the
-       locked bench's merge and Compton runs
+     - ``make gate_proof-strip_group`` (groups channel and compton), the
+       locked bench's merge and Compton runs, and the project's bench
+       ``tests/sg_valid_reset_tb.sv`` (valid bits under the core reset)
    * - PR-5
      - low
      - The gates (about 6,900 um2 for 352) and their enables (4,000 to

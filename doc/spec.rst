@@ -1212,12 +1212,12 @@ it holds. The target is a partition of at most 14.7 mW at 75 MHz and
 cycle at the core's ports stay as in release 1.2.
 
 Each gate is an ``sdlclkp`` cell behind a clock gate wrapper, with its test
-enable on ``scan_en``, so that shift clocks every flop. The partition's own
-wrapper ``sg_clock_gate`` holds the four-times cell ``sdlclkp_4``, for groups
-of more than eight flops; the queue's small groups take the shared
-``clock_gate`` wrapper (``sdlclkp_1``), which stays as it is. An enable is an
-OR of registered signals only: the group's own stored bits, the stage before
-it, or the discriminator inputs.
+enable on ``scan_en``, so that shift clocks every flop. Every new gate takes the
+partition's own wrapper ``sg_clock_gate``, which holds the four-times cell
+``sdlclkp_4``; the shared ``clock_gate`` wrapper of the configuration, status
+and ring registers stays as it is. An enable is an OR of registered signals
+only: the group's own stored bits, the stage before it, the discriminator
+inputs, or the queue's decision inputs and ``pop``.
 
 .. list-table:: Gated groups of the partition
    :header-rows: 1
@@ -1232,38 +1232,47 @@ it, or the discriminator inputs.
    * - channel: window (26), compare (8) and decision valid, merged and
        level (4) of one channel
      - 3,648 (96 x 38)
-     - 96 ``sg_clock_gate``
-     - ``~run``, or the channel's compare input (hit or neighbour hit of
-       the next code), or any stored bit of the channel's compare, window or
-       decision registers
+     - 96
+     - ``~run``, or a code in the channel's neighbourhood (the compare
+       register's next hit or neighbour hit), or any stored bit of the
+       channel's compare, window or decision registers
      - 7.7 mW
      - 11,800 um2
    * - Compton flags of one strip
      - 96 (8 x 12)
-     - 8 ``sg_clock_gate``
-     - ``~run``, or any stored compare or window bit of the strip's 12
-       channels, or any stored Compton flag of the strip
-     - 0.1 mW
+     - 8
+     - ``~run``, or any stored hit or level bit of the compare and window
+       registers of the strip's 12 channels, or any stored Compton flag of
+       the strip
+     - 0.2 mW
      - 700 um2
    * - capture codes of one strip
      - 288 (8 x 36)
-     - 8 ``sg_clock_gate``
+     - 8
      - any of the strip's 48 discriminator inputs, or any stored code bit
        of the strip
      - 0.75 mW
      - 1,400 um2
    * - queue slot index
      - 384 (96 x 4)
-     - 96 ``clock_gate``
+     - 96
      - the slot's accept
      - 1.2 mW
-     - 1,800 um2
+     - 2,200 um2
    * - queue FIFO entry
      - 448 (64 x 7)
-     - 64 ``clock_gate``
+     - 64
      - a push to this entry
      - 1.3 mW
-     - 1,500 um2
+     - 1,800 um2
+   * - queue state of one strip: slot valid bits, loss and discard counts,
+       FIFO pointers
+     - 232 (8 x 29)
+     - 8
+     - a valid decision of the strip, a pending slot, ``pop``, or a
+       non-zero count
+     - 0.6 mW
+     - 400 um2
    * - queue feedback muxes, removed
      -
      -
@@ -1279,14 +1288,22 @@ it, or the discriminator inputs.
 
 The estimates take the share of cycles in which each enable is 1 from the
 workload's activity in run record 17: a channel's window and compare fields
-are non-zero in about a third of the cycles, a strip's discriminators fire in
-about a fifth, and a queue slot or entry loads in under 1% of them. The flops'
-internal power is taken as falling with their clock, and the tree below the
-gates (release 1.2's 450 leaf inverters drew 4.3 mW) as running only when its
-gate is open. In all, about 12.5 mW of 24.6 mW is saved at 75 MHz, leaving
-about 12 mW against the 14.7 mW target. The area estimate, about 7,800 um2 in
-all, was counted from the cells' Liberty areas before the RTL; synthesis gave
-198,539 um2 against release 1.2's 189,500 um2 (+9,039 um2).
+are non-zero in about a third to a half of the cycles, a strip's
+discriminators fire in about a fifth, a strip's queue holds a decision or a
+pending slot in about a sixth, and a queue slot or entry loads in under 1% of
+them. The flops' internal power is taken as falling with their clock, and the
+tree below the gates (release 1.2's 450 leaf inverters drew 4.3 mW) as running
+only when its gate is open. In all, about 13 mW of 24.6 mW is saved at
+75 MHz, leaving about 11.5 to 12 mW against the 14.7 mW target. The area
+estimate, about 9,000 um2 in all, was counted from the cells' Liberty areas
+before the RTL; synthesis gave 199,813 um2 against release 1.2's 189,500 um2.
+
+Two other groupings were built and laid out and are not used. Gating each
+channel's own fields (hit and level, the decision's valid bit and level) apart
+from its neighbourhood's fields, with two or three gates a channel, saved
+another 0.8 to 1.1 mW, but its 900 to 1,100 gate copies put the latest leaf
+at 2.30 and 2.20 ns at ss after the clock tree. One gate a channel without the
+queue state gate left 15.09 mW.
 
 Rules:
 
@@ -1307,11 +1324,12 @@ Rules:
   shows the check failing on an enable that leaves out one input: the
   channel's stored window bits, and the strip's stored capture codes.
 - Scan keeps its chains and their lengths, since no flop is added or removed.
-- The clock tree builder copies a gate where its flops need more than one
-  gate can drive within the slew limit, and each copy drives its flops
-  directly, in the place of the leaf inverter pair of a free branch. The
-  clock tree stage reports the insertion and spread of gated and free leaves
-  at ss and ff against their limits, and the flow stops on a miss.
+- The clock tree builder copies a gate where its flops lie too far apart or
+  are too many for one gate to drive within the slew it aims at, and each
+  copy drives its flops directly, in the place of the leaf inverter pair of a
+  free branch. The clock tree stage reports the insertion and spread of gated
+  and free leaves at ss and ff against their limits, and the flow stops on a
+  miss.
 
 RTL freeze
 ----------

@@ -11,7 +11,8 @@ module sg_compare (
   output logic [95:0][3:1] region_above,
   output logic [95:0][1:0] level,
   output logic [95:0]      input_active,
-  output logic [95:0]      stored_active
+  output logic [95:0]      stored_active,
+  output logic [95:0]      own_active
 );
 
   // Bit k of a grid cell is set when its code exceeds k. Row 0 is the west
@@ -112,6 +113,7 @@ module sg_compare (
     assign region_above[channel] = stored_region_above;
     assign level[channel] = stored_level;
     assign stored_active[channel] = stored_hit | stored_neighbour_hit | stored_beaten | (|stored_region_above) | (|stored_level);
+    assign own_active[channel] = stored_hit | (|stored_level);
   end
 
 endmodule

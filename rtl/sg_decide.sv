@@ -8,7 +8,7 @@ module sg_decide #(
   input  logic                      run,
   input  logic                      scan_en,
   input  logic [95:0]               channel_clk,
-  input  logic [95:0]               channel_active,
+  input  logic [95:0]               channel_own_active,
   input  logic [2:0]                window_length,
   input  logic [2*W-2:0][95:0]      hit,
   input  logic [2*W-2:0][95:0]      neighbour_hit,
@@ -122,8 +122,9 @@ module sg_decide #(
 
   // Register each strip's Compton flags on the strip's gated clock. A flag
   // reads the window hits of the strip's other channels, so the clock stops
-  // while every channel of the strip holds zeros in its compare and window
-  // registers and the flags are zero, when it would load the zeros it holds.
+  // while every channel of the strip holds zeros in the hit and level fields
+  // of its compare and window registers and the flags are zero, when it would
+  // load the zeros it holds.
   // The gate stays open while run is 0, since the flags have no reset.
   for (genvar strip = 0; strip < 8; strip++) begin : g_compton
     logic        compton_clk;
@@ -131,7 +132,7 @@ module sg_decide #(
 
     sg_clock_gate u_gate (
       .clk       (clk),
-      .enable    (~run | (|channel_active[12*strip +: 12]) | (|stored_compton)),
+      .enable    (~run | (|channel_own_active[12*strip +: 12]) | (|stored_compton)),
       .scan_en   (scan_en),
       .gated_clk (compton_clk)
     );

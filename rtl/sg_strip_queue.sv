@@ -37,6 +37,7 @@ module sg_strip_queue (
   logic [3:0]       write_pointer;
   logic [3:0]       read_pointer;
   logic [7:0][6:0]  fifo_entry;
+  logic             state_clk;
 
   // Look up the keep bit, indexed by {compton, merged, level}
   for (genvar segment = 0; segment < 12; segment++) begin : g_keep
@@ -79,7 +80,19 @@ module sg_strip_queue (
   assign accept = decision_valid & keep & (~slot_valid | move_out);
   assign discard = decision_valid & ~keep;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the queue's state on a gate of its own: the slot valid bits, the
+  // loss and discard counts and the FIFO pointers. Each changes only with a
+  // valid decision, a pending slot or a pop, or loads zero over a non-zero
+  // count, so the clock stops while there is none of these, when they would
+  // load what they hold. The registers are reset, so the gate takes no force.
+  sg_clock_gate u_state_gate (
+    .clk       (clk),
+    .enable    ((|decision_valid) | (|slot_valid) | pop | (|occupied_count) | occupied_freed | (|discard_count)),
+    .scan_en   (scan_en),
+    .gated_clk (state_clk)
+  );
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= '0;
     end else begin
@@ -92,7 +105,7 @@ module sg_strip_queue (
     logic       slot_clk;
     logic [3:0] stored_index;
 
-    clock_gate u_gate (
+    sg_clock_gate u_gate (
       .clk       (clk),
       .enable    (accept[segment]),
       .scan_en   (scan_en),
@@ -119,7 +132,7 @@ module sg_strip_queue (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       occupied_count <= '0;
       occupied_freed <= 1'b0;
@@ -132,7 +145,7 @@ module sg_strip_queue (
   end
 
   // Advance the FIFO pointers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
@@ -151,7 +164,7 @@ module sg_strip_queue (
     logic       entry_clk;
     logic [6:0] stored_entry;
 
-    clock_gate u_gate (
+    sg_clock_gate u_gate (
       .clk       (clk),
       .enable    (push & (write_pointer[2:0] == 3'(entry))),
       .scan_en   (scan_en),

@@ -14,7 +14,8 @@ module sg_window #(
   output logic [2*W-2:0][95:0][3:1] region_above,
   output logic [W-1:0][95:0]        beaten,
   output logic [W-1:0][95:0][1:0]   level,
-  output logic [95:0]               stored_active
+  output logic [95:0]               stored_active,
+  output logic [95:0]               own_active
 );
 
   for (genvar channel = 0; channel < 96; channel++) begin : g_channel
@@ -59,8 +60,10 @@ module sg_window #(
       assign level[position][channel] = stored_level[position];
     end
 
-    // Flag a channel that holds anything
+    // Flag a channel that holds anything, and one that holds a hit or level of
+    // its own code
     assign stored_active[channel] = (|stored_hit) | (|stored_neighbour_hit) | (|stored_region_above) | (|stored_beaten) | (|stored_level);
+    assign own_active[channel] = (|stored_hit) | (|stored_level);
   end
 
 endmodule

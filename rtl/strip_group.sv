@@ -35,6 +35,8 @@ module strip_group #(
   logic [95:0]               compare_active;
   logic [95:0]               window_active;
   logic [95:0]               decision_active;
+  logic [95:0]               compare_own_active;
+  logic [95:0]               window_own_active;
   logic [95:0]               entry_hit;
   logic [95:0]               entry_neighbour_hit;
   logic [95:0]               entry_beaten;
@@ -108,7 +110,8 @@ module strip_group #(
     .region_above  (entry_region_above),
     .level         (entry_level),
     .input_active  (input_active),
-    .stored_active (compare_active)
+    .stored_active (compare_active),
+    .own_active    (compare_own_active)
   );
 
   // Hold the window
@@ -126,7 +129,8 @@ module strip_group #(
     .region_above        (window_region_above),
     .beaten              (window_beaten),
     .level               (window_level),
-    .stored_active       (window_active)
+    .stored_active       (window_active),
+    .own_active          (window_own_active)
   );
 
   // Decide each candidate
@@ -138,7 +142,7 @@ module strip_group #(
     .run              (run),
     .scan_en          (scan_en),
     .channel_clk      (channel_clk),
-    .channel_active   (compare_active | window_active),
+    .channel_own_active (compare_own_active | window_own_active),
     .window_length    (window_length),
     .hit              (window_hit),
     .neighbour_hit    (window_neighbour_hit),

@@ -96,6 +96,11 @@ check floorplan-strip_group make check-strip_group
 # Prove the placed partition equal to its RTL
 check equiv-strip_group make equiv-strip_group
 
+# Prove each clock gate's group equal to the ungated partition of release 1.2,
+# and see the proof fail on enables that leave out one input
+check gate_proof-strip_group make gate_proof-strip_group
+check gate_fault-strip_group make gate_fault-strip_group
+
 # Judge constraints and taps early on every level under both grades
 check early-strip_group make early-strip_group
 check early-count_core make early-count_core

@@ -21,7 +21,8 @@ export LAYOUT_SKEW_OPTION := -max_skew
 reference = $(GATESYN) ref --top $(1) --lib $(LIB_SLOW) -f $(2) --threads $(THREADS) -o $(3) \
     --findings $(3).findings $(addprefix --remove-port ,$(4))
 
-# Equivalence job: $(call equivalence_job,JOB_FILE,TOP,CLOCKS,CONSTANTS)
+# Equivalence job: $(call equivalence_job,JOB_FILE,TOP,CLOCKS,CONSTANTS,EXTRA_LINES)
+# EXTRA_LINES are further job lines, each quoted for printf
 # The checker refuses inputs in its working folder, so the reference and the
 # netlist lie in the job's in/ folder. Registers are paired one to one.
 comma := ,
@@ -39,7 +40,7 @@ equivalence_job = printf '%s\n' \
     "coarse_cells: true" \
     "clock: $(call quoted_list,$(3))" \
     "control_rule: off" \
-    "constants: {$(4)}" \
+    "constants: {$(4)}" $(5) \
     "budget_wall_s: 600" \
     "threads: $(THREADS)" \
     "report_json: 'report.json'" \
