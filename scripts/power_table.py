@@ -49,6 +49,31 @@ GROUPS = [
     ("Queue", "write and read pointers", r"g_strip\[\d+\]\.u_queue\.(write|read)_pointer", None),
     ("Queue", "occupied and discard counters", r"g_strip\[\d+\]\.u_queue\.(occupied|discard)_count", None),
 ]
+# The same groups in the gated partition of release 1.3, whose registers sit in
+# per-channel, per-strip, per-slot and per-entry blocks; a window bit's own
+# index is its position
+GATED_GROUPS = [
+    ("Window", "hit", r"u_window\.g_channel\[\d+\]\.stored_hit\[(\d+)\]"),
+    ("Window", "neighbour hit", r"u_window\.g_channel\[\d+\]\.stored_neighbour_hit\[(\d+)\]"),
+    ("Window", "region above", r"u_window\.g_channel\[\d+\]\.stored_region_above\[(\d+)\]"),
+    ("Window", "beaten", r"u_window\.g_channel\[\d+\]\.stored_beaten\[(\d+)\]"),
+    ("Window", "level", r"u_window\.g_channel\[\d+\]\.stored_level\[(\d+)\]"),
+    ("Compare", "hit", r"u_compare\.g_register\[\d+\]\.stored_hit()"),
+    ("Compare", "neighbour hit", r"u_compare\.g_register\[\d+\]\.stored_neighbour_hit()"),
+    ("Compare", "region above", r"u_compare\.g_register\[\d+\]\.stored_region_above\[\d+\]()"),
+    ("Compare", "beaten", r"u_compare\.g_register\[\d+\]\.stored_beaten()"),
+    ("Compare", "level", r"u_compare\.g_register\[\d+\]\.stored_level\[\d+\]()"),
+    ("Decision", "valid", r"u_decide\.g_register\[\d+\]\.stored_valid()"),
+    ("Decision", "Compton", r"u_decide\.g_compton\[\d+\]\.stored_compton\[\d+\]()"),
+    ("Decision", "merged", r"u_decide\.g_register\[\d+\]\.stored_merged()"),
+    ("Decision", "level", r"u_decide\.g_register\[\d+\]\.stored_level\[\d+\]()"),
+    ("Capture", "code", r"u_capture\.g_strip\[\d+\]\.strip_code\[\d+\]()"),
+    ("Queue", "slot valid", r"g_strip\[\d+\]\.u_queue\.slot_valid\[\d+\]()"),
+    ("Queue", "slot index", r"g_strip\[\d+\]\.u_queue\.g_slot\[\d+\]\.stored_index\[\d+\]()"),
+    ("Queue", "FIFO entries", r"g_strip\[\d+\]\.u_queue\.g_entry\[\d+\]\.stored_entry\[\d+\]()"),
+    ("Queue", "write and read pointers", r"g_strip\[\d+\]\.u_queue\.(?:write|read)_pointer\[\d+\]()"),
+    ("Queue", "occupied and discard counters", r"g_strip\[\d+\]\.u_queue\.(?:occupied|discard)_count\[\d+\]()"),
+]
 ACTIVITY = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
 
 
@@ -363,13 +388,20 @@ def activity_table(folder, report):
     frequency = activity["clk"][0] / 2
     progress(f"clk toggles {activity['clk'][0]:.6g} times per second, so one cycle is {1e9 / frequency:.4f} ns")
     table = []
-    for unit, field, pattern, width in GROUPS:
-        pin = re.compile(pattern + r"\[(\d+)\]\$\w+\.Q")
+    gated = any(name.startswith("u_window.g_channel[") for name in activity)
+    if gated:
+        groups = [(unit, field, re.compile(pattern + r"\$\w+\.Q"), None) for unit, field, pattern in GATED_GROUPS]
+    else:
+        groups = [(unit, field, re.compile(pattern + r"\[(\d+)\]\$\w+\.Q"), width) for unit, field, pattern, width in GROUPS]
+    for unit, field, pin, width in groups:
         bits = defaultdict(list)
         for name, value in activity.items():
             match = pin.fullmatch(name)
             if match:
-                bits[int(match[1]) // width + 1 if width else None].append(value)
+                if gated:
+                    bits[int(match[1]) if match[1] else None].append(value)
+                else:
+                    bits[int(match[1]) // width + 1 if width else None].append(value)
         if not bits:
             raise Failure(f"{path}: no register output matches {unit.lower()} {field}")
         for position in sorted(bits, key=lambda position: position or 0):

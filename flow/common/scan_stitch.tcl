@@ -5,36 +5,7 @@ set chain_clocks {clk 0 ring_clk 1}
 set block [ord::get_db_block]
 
 # Find the clock port behind a clock pin, through clock gates and buffers
-proc clock_source {iterm} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            return ""
-        }
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
-            }
-        }
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver [$candidate getInst]
-            }
-        }
-        if {$driver eq ""} {
-            return ""
-        }
-        set iterm [$driver findITerm CLK]
-        if {$iterm eq "NULL"} {
-            set iterm [$driver findITerm A]
-        }
-        if {$iterm eq "NULL"} {
-            return ""
-        }
-    }
-    return ""
-}
+source [file join [file dirname [info script]] clock_trace.tcl]
 
 # Sort the scan flops into chains
 set chains [dict create]
@@ -43,7 +14,7 @@ foreach inst [$block getInsts] {
     if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
         continue
     }
-    set clock [clock_source [$inst findITerm CLK]]
+    set clock [lindex [clock_trace [$inst findITerm CLK]] 0]
     if {![dict exists $chain_clocks $clock]} {
         puts stderr "scan stitch: [$inst getName] is clocked by '$clock', which has no chain"
         exit 1

@@ -59,7 +59,7 @@ $(ECO_TOP)/eco_netlist.odb: $(ECO_TOP)/eco_netlist.inputs
 	$(ECO_ENV) $(call layout,$(TOP_FLOW)/eco_netlist.tcl,$(ECO_TOP)/logs/eco_netlist.log)
 
 $(ECO_TOP)/eco_placed.inputs: FORCE $(ECO_TOP)/eco_netlist.odb
-	$(call stamp,$(ECO_TOP)/eco_netlist.odb $(TOP_FLOW)/eco_place.tcl $(TOP_LIBS),$(call layout,,))
+	$(call stamp,$(ECO_TOP)/eco_netlist.odb $(TOP_FLOW)/eco_place.tcl flow/common/clock_trace.tcl $(TOP_LIBS),$(call layout,,))
 
 $(ECO_TOP)/eco_placed.odb: $(ECO_TOP)/eco_placed.inputs
 	$(ECO_ENV) $(call layout,$(TOP_FLOW)/eco_place.tcl,$(ECO_TOP)/logs/eco_place.log)
@@ -99,6 +99,6 @@ check-count_core_eco: $(ECO_TOP)/final.odb
 .PHONY: image-count_core_eco
 image-count_core_eco: $(ECO_TOP)/count_core_eco.png
 
-$(ECO_TOP)/count_core_eco.png: $(ECO_TOP)/final.gds $(TOP_FLOW)/image_eco.py
-	klayout -zz -r $(TOP_FLOW)/image_eco.py -rd gds=$(ECO_TOP)/final.gds -rd cells=$(ECO_TOP)/reports/eco_cells.txt \
+$(ECO_TOP)/count_core_eco.png: $(ECO_TOP)/final.gds flow/common/image_marks.py
+	klayout -zz -r flow/common/image_marks.py -rd gds=$(ECO_TOP)/final.gds -rd cells=$(ECO_TOP)/reports/eco_cells.txt \
 	  -rd out=$@ -rd width=$(TOP_IMAGE_WIDTH) 2>&1 | tee $(ECO_TOP)/logs/image.log

@@ -91,35 +91,13 @@ for {set round 0} {$round < 12} {incr round} {
 }
 
 # Find the clock behind a clock pin: the first clock gate, else the port
+source [file join [file dirname [info script]] .. common clock_trace.tcl]
 proc clock_origin {iterm} {
-  for {set depth 0} {$depth < 40} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    if {[string match sky130_fd_sc_hd__sdlclkp* [[$driver getMaster] getName]]} {
-      return [$driver getName]
-    }
-    set iterm [$driver findITerm A]
-    if {$iterm eq "NULL"} {
-      return ""
-    }
+  lassign [clock_trace $iterm] port gate
+  if {$gate ne ""} {
+    return $gate
   }
-  return ""
+  return $port
 }
 
 # List the start's scan flops by their clock

@@ -56,6 +56,13 @@ set margin_y [expr {2 * $row_height}]
 set margin_x [expr {ceil($margin_y / $site_width) * $site_width}]
 set core_width [expr {$die_width - 2 * $margin_x}]
 set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
+# The outline is release 1.0's, 244 rows (760.38 x 674.56 um), which every
+# later release keeps so that its LEF stays the same. The utilisation follows
+# from it; the sizing above gave these rows for release 1.0's netlist.
+set sized_rows $rows
+set rows 244
+puts [format "floorplan: %d rows sized for the netlist, %d rows of release 1.0's outline, start utilisation %.1f%%" \
+    $sized_rows $rows [expr {100 * $scan_area / ($core_width * $rows * $row_height)}]]
 set die_height [expr {$rows * $row_height + 2 * $margin_y}]
 puts [format "floorplan: die %.2f x %.2f um, %d rows, core %.0f um2" $die_width $die_height $rows [expr {$core_width * $rows * $row_height}]]
 initialize_floorplan -site unithd \
