@@ -20,3 +20,9 @@ lef = "build/strip_group/views/strip_group.lef"
 gds = "build/strip_group/final.gds"
 lib = { slow = "build/strip_group/views/strip_group_ss_100C_1v60.lib", typical = "build/strip_group/views/strip_group_tt_025C_1v80.lib", fast = "build/strip_group/views/strip_group_ff_n40C_1v95.lib" }
 report = "build/signoff/strip_group/report.json"
+
+# Power recovery of release 1.3 (specification, "Power recovery in the
+# partition"): release 1.2's core power less four times the partition's saving, at the sign-off workload
+[[goal]]
+figure = "power_mw"
+max = 141.9

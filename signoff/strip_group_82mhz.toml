@@ -34,3 +34,9 @@ output_ns = [0.0, 9.7]
 name = "rst_n"
 modes = ["func"]
 input_ns = [1.0, 8.0]
+
+# Power recovery of release 1.3 (specification, "Power recovery in the
+# partition"): release 1.2's partition power less 40%, at the sign-off workload
+[[goal]]
+figure = "power_mw"
+max = 16.2
