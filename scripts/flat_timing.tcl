@@ -92,26 +92,61 @@ puts [format "flat timing: %s setup %.3f ns, hold %.3f ns" $mode $setup_slack $h
 set latency_log [open $latency_file r]
 set latency_text [read $latency_log]
 close $latency_log
+# Every register of both levels takes the rising edge of its clock, so the
+# skew cap holds for clk's rising edge at every register and SRAM clock pin.
+# Behind a clock gate the falling edge arrives earlier than the rising one,
+# and no register uses it; the SRAMs use both edges, so the falling edge is
+# held to the cap at the SRAM clock pins.
 set clocks_seen 0
+set rises_seen 0
 set clock ""
 set corner ""
+set edge ""
 foreach line [split $latency_text "\n"] {
   regexp {^Corner (\S+)} $line -> corner
   regexp {^Clock (\S+)} $line -> clock
+  regexp {^(rise|fall) -> (rise|fall)\s*$} $line -> edge
   if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\s*$} $line -> early late] && $clock ne ""} {
     incr clocks_seen
     set spread [expr {$late - $early}]
-    puts [format "flat timing: %s %s %s arrivals %.3f to %.3f ns, spread %.3f ns" $mode $corner $clock $early $late $spread]
+    puts [format "flat timing: %s %s %s %s edge arrivals %.3f to %.3f ns, spread %.3f ns" $mode $corner $clock $edge $early $late $spread]
     if {$late > $insertion_cap} {
       lappend failures [format "%s insertion %.3f ns over %.1f" $clock $late $insertion_cap]
     }
-    if {$clock eq "clk" && $spread > $skew_cap} {
-      lappend failures [format "clk spread %.3f ns over %.1f" $spread $skew_cap]
+    if {$clock eq "clk" && $edge eq "rise"} {
+      incr rises_seen
+      if {$spread > $skew_cap} {
+        lappend failures [format "clk spread %.3f ns over %.1f at %s" $spread $skew_cap $corner]
+      }
     }
   }
 }
-if {$clocks_seen == 0} {
-  lappend failures "no clock latency line could be read"
+if {$clocks_seen == 0 || $rises_seen == 0} {
+  lappend failures "no clock latency line could be read for clk's rising edge"
+}
+set sram_clock_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sky130_sram_*"] -filter "name =~ clk*"]
+if {[llength $sram_clock_pins] == 0} {
+  lappend failures "no SRAM clock pin found"
+}
+foreach corner {ss ff} {
+  set early 1e9
+  set late -1e9
+  foreach pin $sram_clock_pins {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    if {![regexp {\(clk v\) r \S+ f (-?[0-9.]+):(-?[0-9.]+)} $text -> pin_early pin_late]} {
+      lappend failures "no falling-edge arrival read at [get_full_name $pin] ($corner)"
+      continue
+    }
+    set early [expr {min($early, $pin_early)}]
+    set late [expr {max($late, $pin_late)}]
+  }
+  if {[llength $sram_clock_pins] > 0 && $late >= $early} {
+    puts [format "flat timing: %s %s clk falling edge at the %d SRAM clock pins, spread %.3f ns" \
+      $mode $corner [llength $sram_clock_pins] [expr {$late - $early}]]
+    if {$late - $early > $skew_cap} {
+      lappend failures [format "SRAM falling-edge spread %.3f ns over %.1f at %s" [expr {$late - $early}] $skew_cap $corner]
+    }
+  }
 }
 if {[llength $failures] > 0} {
   puts "flat timing: $mode FAIL: [join $failures {, }]"

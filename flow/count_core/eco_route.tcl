@@ -37,6 +37,43 @@ set_global_routing_layer_adjustment met4 0.15
 set_global_routing_layer_adjustment met5 0.1
 
 # Describe each net by its pins
+# Route the changed nets in detail. A call that ends with violations because
+# its count no longer falls goes on from its own wires in the next call, which
+# closed such routes; after four calls the violations stand.
+proc route_detail {report} {
+  for {set call 1} {$call <= 4} {incr call} {
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -output_drc $report -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+    if {$violations == 0} {
+      break
+    }
+    puts "eco route: $violations routing violations after call $call"
+  }
+  return $violations
+}
+
+# Let the repair buffer a start net that breaks the 0.5 ns slew limit by
+# itself, as a rebuilt start can leave one a few picoseconds over: it keeps
+# its cells and places, and a new buffer takes part of its wire
+proc release_slow_start_nets {block start_nets} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || ![dict exists $start_nets [$net getName]]} {
+      continue
+    }
+    set slew 0.0
+    foreach iterm [$net getITerms] {
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {[llength $pin] == 1} {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+      }
+    }
+    if {$slew > 0.5} {
+      $net setDoNotTouch 0
+      puts [format "eco route: start net %s switches in %.3f ns, so the repair may buffer it" [$net getName] $slew]
+    }
+  }
+}
+
 proc net_pins {block} {
   set table [dict create]
   foreach net [$block getNets] {
@@ -385,6 +422,7 @@ for {set round 1} {$round <= $last_round} {incr round} {
   # The patched copy's cells keep the sizes that synthesis gave them without
   # wires. Setup is aimed 0.2 ns beyond the limit and hold 0.05 ns, because the
   # first round's placement estimates read the new wires optimistically.
+  release_slow_start_nets $block $start_nets
   repair_design -slew_margin 20
   repair_timing -setup -setup_margin 0.2
   repair_timing -hold -hold_margin 0.05
@@ -398,9 +436,7 @@ for {set round 1} {$round <= $last_round} {incr round} {
   }
   puts "eco route: [llength $names] nets to route"
   global_route -end_incremental -congestion_report_file [file join $reports eco_congestion_$round.rpt]
-  detailed_route -bottom_routing_layer met1 -top_routing_layer met5 \
-    -output_drc [file join $reports eco_route_drc_$round.rpt] -verbose 1
-  set route_violations [drt::detailed_route_num_drvs]
+  set route_violations [route_detail [file join $reports eco_route_drc_$round.rpt]]
 
   # Mend antennas, with a route for each round of diodes
   set antennas [check_antennas -report_file [file join $reports eco_antennas_$round.rpt]]
@@ -417,9 +453,7 @@ for {set round 1} {$round <= $last_round} {incr round} {
       dict set rerouted $name 1
     }
     global_route -end_incremental
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met5 \
-      -output_drc [file join $reports eco_route_drc_${round}_$pass.rpt] -verbose 1
-    set route_violations [drt::detailed_route_num_drvs]
+    set route_violations [route_detail [file join $reports eco_route_drc_${round}_$pass.rpt]]
     set antennas [check_antennas -report_file [file join $reports eco_antennas_${round}_$pass.rpt]]
   }
   puts "eco route: round $round, $route_violations routing violations, $antennas antenna violations"
