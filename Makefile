@@ -94,6 +94,7 @@ help:
 	@echo "make lef_check           the partition's and the top's LEF against release 1.0's"
 	@echo "make gate_proof-strip_group  prove each clock gate's group equal to release 1.2's ungated partition"
 	@echo "make gate_fault-strip_group  the same proof on enables that leave out one input, which must fail"
+	@echo "make valid_reset-strip_group  the decision valid bits under the core reset, on the RTL and on a faulty copy"
 
 # Stamp a stage's inputs by content, so that it runs again only when they change
 define stamp
@@ -409,6 +410,7 @@ FORCE:
 -include scripts/reports.mk
 -include scripts/lef_check.mk
 -include scripts/gate_proof.mk
+-include scripts/valid_reset.mk
 
 # Flat timing of both levels, each mode at ss and ff, with the clock caps
 FLAT ?= $(BUILD)/flat
@@ -558,7 +560,7 @@ $(foreach grade,$(GRADES),$(eval $(call grade_rules,$(grade))))
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := lef_check check-count_core check-count_core_eco check-power-sources scan_shift-strip_group scan_shift-count_core xcheck equiv_routed-strip_group \
-    gate_proof-strip_group gate_fault-strip_group \
+    gate_proof-strip_group gate_fault-strip_group valid_reset-strip_group \
     $(foreach grade,$(GRADES),$(addsuffix -$(grade),$(GRADE_CHECKS)))
 
 .PHONY: signoff

@@ -101,6 +101,10 @@ check equiv-strip_group make equiv-strip_group
 check gate_proof-strip_group make gate_proof-strip_group
 check gate_fault-strip_group make gate_fault-strip_group
 
+# The decision valid bits under the core reset, and the same bench failing on
+# a copy without one valid bit's reset
+check valid_reset-strip_group make valid_reset-strip_group
+
 # Judge constraints and taps early on every level under both grades
 check early-strip_group make early-strip_group
 check early-count_core make early-count_core

@@ -100,9 +100,3 @@ scheme = "qualified"
 from = ["u_ring_node.config_hold"]
 to = ["u_config_sync.bin_map", "u_config_sync.channel_mask", "u_config_sync.window_length"]
 reason = "held configuration word, loaded by the core side on the rising synchronised request"
-
-# A bench of the project's own beside the locked one: the decision valid bits
-# under the core reset, since release 1.3 on gated clocks (DR-2)
-[[extra_bench]]
-top = "sg_valid_reset_tb"
-files = ["tests/sg_valid_reset_tb.sv"]

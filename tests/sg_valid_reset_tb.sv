@@ -5,7 +5,8 @@
 // which the core reset does not stop, so this bench holds them to that: a hit
 // is placed in every channel's window, the core reset is asserted at each of
 // the cycles in which the hit passes through the window, and every valid bit
-// must read 0 for as long as the reset is low. It runs beside the locked bench.
+// must read 0 for as long as the reset is low. It runs beside the locked bench
+// as make valid_reset-strip_group, on the RTL with the kit's cell models.
 
 `timescale 1ns/1ps
 
