@@ -50,8 +50,10 @@ GROUPS = [
     ("Queue", "occupied and discard counters", r"g_strip\[\d+\]\.u_queue\.(occupied|discard)_count", None),
 ]
 # The same groups in the gated partition of release 1.3, whose registers sit in
-# per-channel, per-strip, per-slot and per-entry blocks; a window bit's own
-# index is its position
+# per-channel, per-strip, per-slot and per-entry blocks. A window field's bit
+# index is its position, or for the region (three bits a position, from 0) and
+# level (two bits a position, from 0) fields gives it by division
+GATED_WIDTHS = {"region above": 3, "level": 2}
 GATED_GROUPS = [
     ("Window", "hit", r"u_window\.g_channel\[\d+\]\.stored_hit\[(\d+)\]"),
     ("Window", "neighbour hit", r"u_window\.g_channel\[\d+\]\.stored_neighbour_hit\[(\d+)\]"),
@@ -390,7 +392,8 @@ def activity_table(folder, report):
     table = []
     gated = any(name.startswith("u_window.g_channel[") for name in activity)
     if gated:
-        groups = [(unit, field, re.compile(pattern + r"\$\w+\.Q"), None) for unit, field, pattern in GATED_GROUPS]
+        groups = [(unit, field, re.compile(pattern + r"\$\w+\.Q"), GATED_WIDTHS.get(field) if unit == "Window" else None)
+                  for unit, field, pattern in GATED_GROUPS]
     else:
         groups = [(unit, field, re.compile(pattern + r"\[(\d+)\]\$\w+\.Q"), width) for unit, field, pattern, width in GROUPS]
     for unit, field, pin, width in groups:
@@ -398,7 +401,9 @@ def activity_table(folder, report):
         for name, value in activity.items():
             match = pin.fullmatch(name)
             if match:
-                if gated:
+                if gated and width:
+                    bits[int(match[1]) // width + 1].append(value)
+                elif gated:
                     bits[int(match[1]) if match[1] else None].append(value)
                 else:
                     bits[int(match[1]) // width + 1 if width else None].append(value)
