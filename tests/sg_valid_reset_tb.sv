@@ -1,12 +1,16 @@
-// Partition bench: decision valid bits under the core reset
+// Partition bench: decision valid bits under the core reset, and the clock
+// phase of the gated registers
 //
 // The specification's design review (DR-2) has the decision valid bits reset
 // with the core. Since release 1.3 they run on their channel's gated clock,
 // which the core reset does not stop, so this bench holds them to that: a hit
 // is placed in every channel's window, the core reset is asserted at each of
 // the cycles in which the hit passes through the window, and every valid bit
-// must read 0 for as long as the reset is low. It runs beside the locked bench
-// as make valid_reset-strip_group, on the RTL with the kit's cell models.
+// must read 0 for as long as the reset is low. Every gated register takes the
+// rising edge of clk, so the compare, window and decision registers must hold
+// from just after a falling edge to just before the next rising edge. It runs
+// beside the locked bench as make valid_reset-strip_group, on the RTL with the
+// kit's cell models.
 
 `timescale 1ns/1ps
 
@@ -71,6 +75,27 @@ module sg_valid_reset_tb;
     end
   end
 
+  // The gated registers change only at rising edges: compare what they hold
+  // 2 ns after each falling edge with what they hold 1 ns before the next
+  // rising edge
+  logic [2*3-2:0][95:0] window_at_fall;
+  logic [2*3-2:0][95:0] neighbour_at_fall;
+  logic [95:0]          valid_at_fall;
+  int                   phase_checked = 0;
+  always @(negedge clk) begin
+    #2;
+    window_at_fall = dut.window_hit;
+    neighbour_at_fall = dut.window_neighbour_hit;
+    valid_at_fall = dut.decision_valid;
+    #(CLK_PERIOD / 2 - 3);
+    phase_checked++;
+    if (dut.window_hit !== window_at_fall || dut.window_neighbour_hit !== neighbour_at_fall ||
+        dut.decision_valid !== valid_at_fall) begin
+      errors++;
+      $error("a gated register changed between a falling and a rising edge at %0t", $time);
+    end
+  end
+
   // Count the valid decisions that the hits make, so that the run shows that
   // they reach the decision register
   always @(posedge clk) begin
@@ -124,6 +149,10 @@ module sg_valid_reset_tb;
     if (seen_valid == 0) begin
       errors++;
       $error("no valid decision was seen, so the bench tests nothing");
+    end
+    if (phase_checked == 0) begin
+      errors++;
+      $error("no clock phase was checked");
     end
     if (checked == 0) begin
       errors++;
