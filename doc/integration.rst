@@ -25,6 +25,11 @@ and the partitions of release 1.1, and it changes the length of the register
 ring and of the top's scan chains. These notes give those lengths
 for each release.
 
+Release 1.3 gates the clocks of the partitions' registers and cuts the
+core's power by about a fifth. It keeps the outline, the pins, the register
+ring, the scan chains' lengths and every port's behaviour of release 1.2, and
+both LEFs equal release 1.0's; its power, drop and clock arrivals follow.
+
 Speed grades
 ------------
 
@@ -183,10 +188,33 @@ partition's grid 1%. Fed at the strap ends on the sign-off's workload
 edge, and one strap end carries at most 4.2 mA.
 
 Sign-off runs the workload at the grade's ``clk`` period, so the power rises
-with the grade. On the 82.5 MHz layout a partition takes 24.59 mW at 75 MHz
-and 26.99 mW at 82.5 MHz. The drop is judged against the same shares at both
-grades. These notes give no top-level power, drop or strap current for the
-82.5 MHz layout yet. The chip's ring must hold the supply at the strap ends
+with the grade. The drop is judged against the same shares at both grades.
+
+.. list-table:: Power and static drop at the sign-off workload, typical corner, release 1.3 (run record 18)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 75 MHz
+     - 82.5 MHz
+   * - core (release 1.2)
+     - 141.51 mW (181.44 mW)
+     - 151.81 mW (196.06 mW)
+   * - a partition (release 1.2)
+     - 14.58 mW (24.59 mW)
+     - 15.90 mW (26.99 mW)
+   * - the eight SRAMs, each at 4 mW over its Liberty power
+     - 65.37 mW
+     - 68.69 mW
+   * - the top's grid, worst drop on ``VDD``, ``VSS``
+     - 0.338% (6.08 mV), 0.288%
+     - 0.368% (6.62 mV), 0.314%
+   * - a partition's grid, worst drop on ``VDD``, ``VSS``
+     - 0.013%, 0.013%
+     - 0.014%, 0.014%
+
+Each net now carries about 79 mA at 75 MHz and 84 mA at 82.5 MHz. These
+notes give no strap current for release 1.3. The chip's ring must hold the supply at the strap ends
 within its own budget, which lies outside the core's 3%.
 
 Clock
@@ -215,7 +243,11 @@ both levels through the block's own tree.
      - 1.250 to 1.309 ns
 
 On the 82.5 MHz layout the ``clk`` flops and SRAM clock pins see at most
-5.493 ns at ss, with a spread of 0.370 ns (``make flat-timing-82mhz``). The
+5.493 ns at ss, with a spread of 0.370 ns (``make flat-timing-82mhz``). In
+release 1.3 their rising edge arrives from 4.810 to 5.422 ns at ss and from
+1.787 to 1.993 ns at ff. Behind the partitions' clock gates the falling edge
+arrives earlier (from 4.571 ns at ss), which no register uses; at the SRAM
+clock pins the falling edge spreads over 0.423 ns at ss. The
 requirements cap the insertion delay at 6.0 ns and the skew at 0.7 ns.
 The front-end latches and the serializer hang on the same root as the core,
 and the port budgets count from the mean clock arrival at the core's

@@ -212,6 +212,47 @@ did not reach that figure. The record of each run gives the cause and fix.
      - 0
      - 0
      - 654 cells added, 2 removed, 4 resized, 0 moved
+   * - 22
+     - strip_group, 2d6cfa6 and later
+     - clock gates, one a channel, on a die sized from the netlist: partition
+       sign-off
+     - +0.80 (75 MHz)
+     - 0
+     - +0.126
+     - 0
+     - 0
+     - 531,540 um2 die, over the goal; 15.40 mW
+   * - 23
+     - strip_group, work tree
+     - the two- and three-gate channel groupings, to a routed power run
+     - +0.61, +0.77 (75 MHz)
+     - 0
+     - +0.120, +0.126
+     - 0
+     - 0
+     - 14.02 and 14.25 mW; latest leaf 2.304 and 2.197 ns
+   * - 24
+     - strip_group, e6dd839
+     - gated partition of release 1.3, sign-off PASS at both grades
+     - +0.570 (75 MHz), +0.065
+     - 0
+     - +0.117
+     - 0
+     - 0
+     - 270,258 um2, 54.3%; 14.58 / 15.90 mW
+   * - 25
+     - count_core ECO, e6dd839
+     - release 1.1 top and ECO against the gated partition, sign-off
+       passing all but frozen (then listed and passed)
+     - +0.792
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 887 cells added, 4 removed, 2 resized, 0 moved; 141.51 / 151.81 mW
+
+Runs 22 to 25 are release 1.3's (run record 18); run 23's figures come from
+work-tree runs of sign-off's slack and power checks only.
 
 Runs 18 to 21 are the saturated-increment ECO at 12.121 ns: run 18's slacks
 are the ECO's final report, those of runs 20 and 21 the ECO top's sign-off.
@@ -244,6 +285,11 @@ Records:
 - 14_release_1_1.rst: the release run of both levels under both grades from a clean clone
 - 15_saturated_increment_eco.rst: the survivors' tests, the ECO of the saturated-increment field on the routed top, its attempts and sign-off
 - 16_release_1_2.rst: the release run of the partition and the ECO's top under both grades from a clean clone
+- 17_power_release_1_2.rst: release 1.2's power by unit, clock tree and part, and the workload's activity, at both grades
+- 18_power_recovery.rst: the partition's clock gating, its attempts, the clock tree, the checks and the before-and-after tables of release 1.3
+- 19_release_1_3.rst: the release run of release 1.3 from a clean clone
 
 Picture count_core_eco.png (``make image-count_core_eco``) marks the cells
-that the ECO of run 21 added.
+that the ECO of run 25 added (run 21's in release 1.2). strip_group_gates.png
+(``make image-strip_group``) marks the clock gates of run 24 and the flops on
+their outputs, and strip_group_final.png is run 24's final database.
