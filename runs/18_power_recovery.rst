@@ -491,7 +491,11 @@ Not met and not checked
 - The partition's utilisation after repair is 54.3% against the 50% that the
   design review (PR-5) aimed at: the gate copies take about 11,000 um2 and
   the enables most of the rest. The outline is unchanged and the partition
-  routes clean.
+  routes clean. The placement check of CI (``make check-strip_group``)
+  holds the placed utilisation to 50% and fails at 50.3%; it stays as it is.
+- CI in a clean clone of 4b86743 on 8 cores, beside the release run on the
+  other 7, took 1,293 s (over 20 minutes) and failed only that check; the
+  function checks of the two levels took 815 s and 1,104 s side by side.
 - The power goals pass with little room at 75 MHz: 14.58 against 14.7 mW in
   the partition, 141.51 against 141.9 mW in the core.
 - The partition's setup margin at 82.5 MHz fell from +0.190 to +0.065 ns.
