@@ -105,7 +105,9 @@ min = 20
 figure = "bench_readout_cycles"
 max = 1536
 
-# Outline from the partitions at 50% and the stack (3142.72 x 1895.84 um), joined at RTL freeze
+# Outline from the partitions at 50% and the stack: 3142.72 x 1895.84 um at RTL
+# freeze; with the gated partitions at most 268 rows tall, the SRAM rows'
+# routing-grid step gives 3142.72 x 1972.00 um
 [[goal]]
 figure = "die_area_um2"
-max = 5990000
+max = 6200000

@@ -32,8 +32,10 @@ modes = ["func", "shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.4]
 
-# Outline that 50% utilisation gives (760.38 x 674.56 um), joined at RTL freeze
+# Outline that 50% utilisation gives: 760.38 x 674.56 um at RTL freeze; with
+# the clock gates of release 1.3, 760.38 um wide and at most 268 rows
+# (739.84 um) tall, no smaller than release 1.0's
 [[goal]]
 figure = "die_area_um2"
 min = 507800
-max = 518100
+max = 563000
