@@ -289,6 +289,7 @@ Records:
 - 18_power_recovery.rst: the partition's clock gating, its attempts, the clock tree, the checks and the before-and-after tables of release 1.3
 - 19_release_1_3.rst: the release run of release 1.3 from a clean clone
 - 20_ci_release_1_3.rst: CI of release 1.3, the open row of its placement check, CI's time, and the release rerun
+- 21_area_by_class.rst: the partition's area by class, release 1.3 against release 1.2, at synthesis, placement and after repair, with the gate table
 
 Picture count_core_eco.png (``make image-count_core_eco``) marks the cells
 that the ECO of run 25 added (run 21's in release 1.2). strip_group_gates.png
