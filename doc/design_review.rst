@@ -387,3 +387,126 @@ the runs that cover each item and their results.
        removed.
      - the partition's utilisation after repair (reports/repair_summary.rpt)
        and placement check, given in the release 1.3 run record
+
+Review of the gated partition at 50% utilisation
+-------------------------------------------------
+
+The plan for release 1.4 was reviewed against the area table of run record
+21, release 1.3's clock tree and the top's floorplan. Each fault below was
+shown by working the case through the plan, and the specification's section
+"The gated partition at 50% utilisation (release 1.4)" holds its fix. Run
+record 22 names the runs that cover each item and their results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 31 27 27
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - AR-1
+     - high
+     - An area table that compares release 1.3's placement with its own
+       final database counts tree and repair cells that release 1.2 has as
+       well. Against release 1.2 the growth is in synthesis and in the 528
+       gate copies, and with every copy and all enables removed the
+       partition in release 1.0's outline is still over 51%.
+     - The table counts against release 1.2's partition at each stage, and
+       the partition gets the outline that 50% gives once the copies are
+       taken back; nothing of the gating is removed.
+     - run record 21 (area by class, ``scripts/area_classes.tcl``), the
+       placement check and ``make check_utilisation-strip_group``
+   * - AR-2
+     - high
+     - A copy is made for load, not distance: 38 clock pins on one
+       ``sdlclkp_4`` give about 210 ps at tt against the 150 ps limit, so
+       one gate cell per channel cannot stand, clustered or not.
+     - A small gate per group drives ``clkbuf_16`` leaf buffers, at most 20
+       flops each, inserted by the clock tree stage; one buffer for 38 flops
+       gave 163 ps at tt and was not kept.
+     - the clock tree stage's gate table (load and delay of each gate and
+       leaf buffer, slew at the registers) and the clock-pin slew check in
+       both grades' sign-off of the partition
+   * - AR-3
+     - medium
+     - More load per gate delays every gated leaf, about 9 ps per flop at
+       ss: one gate per channel would add about 0.25 ns and move the
+       partition's spread, the flat spread and the mean clock on which the
+       port budgets count.
+     - The leaf buffer takes the place of a stage, which the tree builder
+       finds by counting the time behind the design's gates and buffers;
+       the clock tree stage holds latest leaf and spread at ss and ff to
+       limits before the flow goes on.
+     - the clock tree stage's reports at ss and ff, flat timing at both
+       grades, the partition budgets at both grades
+   * - AR-4
+     - medium
+     - A narrower channel enable fails the register-paired proof: with a
+       region bit set and no hit or neighbour hit, the gate closes while the
+       ungated design shifts the bit on. The invariant is false before the
+       flush, and a stale region bit can drop a real event.
+     - The enables stay as in release 1.3.
+     - ``make gate_proof-strip_group`` and ``make gate_fault-strip_group``
+       on the new wrappers, with the ungated reference and the faulty
+       enables written again
+   * - AR-5
+     - medium
+     - Only an RTL change acts at placement, since copies, tree and hold
+       cells do not exist there, so the placement check's 1,500 um2 over
+       50% could come only from the enables.
+     - The rows are sized from the netlist at the floorplan, so the
+       placement check passes by the outline; the gate wrappers per size are
+       changed with the area table as the reason.
+     - ``make check-strip_group`` with its pending row removed
+   * - OL-1
+     - high
+     - The top's die grows in steps, since each SRAM row sits 0.5 to 1.5 um
+       above a 6.9 um routing-cell edge: 245 to 258 partition rows give a
+       1,936.64 um die, 259 to 268 a 1,972.00 um die (6,197,444 um2). A top
+       goal of 6,180,000 um2 fails the 266-row case.
+     - The locked goals allow the top at most 6,200,000 um2 and the
+       partition 507,800 to 563,000 um2 (up to 268 rows).
+     - ``die_area_um2`` in the sign-off of both levels at both grades
+   * - OL-2
+     - high
+     - A LEF check against release 1.0's tables fails on any new outline,
+       and a pin script that places the ring, scan, reset, trigger and
+       readout pins at release 1.0's heights puts them beside a partition
+       or a bank of a taller stack.
+     - The top's pins move with their bands and every edge keeps its
+       order; the LEF check holds release 1.0's south edge, the pin order of
+       every edge and a generated table of release 1.4; the interface change
+       is stated in the integration notes.
+     - ``make lef_check``, ``make lef_check_fault``, the top's floorplan
+       check (``make check-count_core_eco``), the integration notes
+   * - OL-3
+     - medium
+     - The clock tree stage's limits (latest 2.221 ns, spread 0.354 ns) came
+       from release 1.2's flat room, and 9 more rows moved the latest leaf by
+       0.108 ns in run record 18, so a taller partition stops there.
+     - The limits are derived from release 1.3's flat room (0.578 ns of
+       insertion, 0.088 ns of spread), and they replace release 1.3's 0.2 ns
+       rise target.
+     - the clock tree stage's reports, flat timing at both grades
+   * - OL-4
+     - medium
+     - Height costs about 0.03 mW a row against 0.12 mW of room in the
+       partition's goal at 75 MHz and 0.39 mW in the core's; at 266 rows
+       without recovery the goals fail.
+     - The structure's power at its height is judged against that room
+       before the release; removing the copies removes their clock pins,
+       which are clocked in every cycle.
+     - the power goals of both levels at both grades
+   * - OL-5
+     - medium
+     - The gate proof's ungated reference and faulty-enable patches hold the
+       wrapper's text, and the ECO's ``frozen.except`` names come from the
+       rebuilt top's synthesis and repair, so a wrapper change or a new
+       floorplan breaks them.
+     - The patches are written again with the wrappers and the faulty
+       enables shown failing again; the except list and the top's reset
+       bounds are derived again from the rebuilt top.
+     - ``make gate_proof-strip_group``, ``make gate_fault-strip_group``,
+       ``frozen`` in the ECO top's sign-off at both grades

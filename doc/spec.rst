@@ -793,7 +793,13 @@ A partition has its ``disc_hit`` pins on its south edge above the top's, and
 ``edge_w_out[i]``), so boundary wires cross straight. Its other pins are on its
 north edge near the centre. The top has ``clk``, the resets, ``view_trig``,
 the ring and the test ports on the west edge and the readout port on the east.
-Both levels keep the pins of release 1.0 at both grades.
+Up to release 1.3 both levels keep the outlines and pins of release 1.0. From
+release 1.4 the partition is taller (see "The gated partition at 50%
+utilisation"), and the top's pins move with the band they serve: the ring,
+scan and ring reset pins keep their height above the partitions' north edge,
+``rst_n``, ``view_trig`` and the readout pins their height above set A, and
+``clk`` the middle of the middle band. The south edge stays release 1.0's, and
+every edge keeps its order.
 
 Clocking
 --------
@@ -1212,9 +1218,10 @@ it holds. The target is a partition of at most 14.7 mW at 75 MHz and
 cycle at the core's ports stay as in release 1.2.
 
 Each gate is an ``sdlclkp`` cell behind a clock gate wrapper, with its test
-enable on ``scan_en``, so that shift clocks every flop. Every new gate takes the
-partition's own wrapper ``sg_clock_gate``, which holds the four-times cell
-``sdlclkp_4``; the shared ``clock_gate`` wrapper of the configuration, status
+enable on ``scan_en``, so that shift clocks every flop. In release 1.3 every new gate
+takes the partition's own wrapper ``sg_clock_gate``, which holds the
+four-times cell ``sdlclkp_4`` (release 1.4 gives each size a wrapper of its
+own); the shared ``clock_gate`` wrapper of the configuration, status
 and ring registers stays as it is. An enable is an OR of registered signals
 only: the group's own stored bits, the stage before it, the discriminator
 inputs, or the queue's decision inputs and ``pop``.
@@ -1324,12 +1331,149 @@ Rules:
   shows the check failing on an enable that leaves out one input: the
   channel's stored window bits, and the strip's stored capture codes.
 - Scan keeps its chains and their lengths, since no flop is added or removed.
-- The clock tree builder copies a gate where its flops lie too far apart or
-  are too many for one gate to drive within the slew it aims at, and each
-  copy drives its flops directly, in the place of the leaf inverter pair of a
-  free branch. The clock tree stage reports the insertion and spread of gated
+- In release 1.3 the clock tree builder copies a gate where its flops lie
+  too far apart or are too many for one gate to drive within the slew it aims
+  at, and each copy drives its flops directly, in the place of the leaf
+  inverter pair of a free branch. Release 1.4 replaces the copies by leaf
+  buffers (see the next section). The clock tree stage reports the insertion and spread of gated
   and free leaves at ss and ff against their limits, and the flow stops on a
   miss.
+
+The gated partition at 50% utilisation (release 1.4)
+----------------------------------------------------
+
+Release 1.3 fitted its gates into release 1.0's outline of 244 rows and came
+to 54.3% after repair against the 50% of the requirements, section 5. The
+area table of run record 21 puts the growth over release 1.2 in two places:
+the gates and their enables in synthesis (10,312 um2) and the clock tree
+builder's 528 gate copies (11,679 um2). The builder copied a gate for its
+load. A channel's 38 clock pins carry 71 fF before wire, and one ``sdlclkp_4``
+drives about 13 of them within the 150 ps slew limit. Release 1.4 takes the
+copies out by a structure that needs none, then gives the partition the height
+that 50% gives. Every gate, group and flop stays.
+
+Each gate that drives more than 20 flops is a small gate driving clkbuf_16
+leaf buffers, which the clock tree stage inserts among its flops, at most 20
+flops a buffer. The tree builder counts the time behind the design's own gates
+and buffers when it balances, so it takes these gates in one stage higher
+than a free branch's leaves and the leaf buffer replaces that stage. One
+buffer for all 38 flops of a channel was tried first: it drove 110 to 150 fF
+and gave 163 ps at the clock pins at tt, so two are used. The small gates drive
+their flops directly, with a cluster buffer where the builder needs one to
+even out the leaves. Each gate's cell comes from a wrapper of the partition's
+own per size, chosen from its flops. The shared ``clock_gate`` wrapper stays
+as it is.
+
+.. list-table:: Gate structure per group
+   :header-rows: 1
+   :widths: 18 10 10 18 18 26
+
+   * - Group
+     - Gates
+     - Flops a gate
+     - Wrapper (cell)
+     - Leaf buffers a gate
+     - Gate cells a gate in release 1.3 (copies)
+   * - channel
+     - 96
+     - 38
+     - ``sg_clock_gate_1`` (``sdlclkp_1``)
+     - 2 ``clkbuf_16``
+     - 5.1 (390 copies)
+   * - capture codes of one strip
+     - 8
+     - 36
+     - ``sg_clock_gate_1``
+     - 2 ``clkbuf_16``
+     - 5.4 (35)
+   * - queue state of one strip
+     - 8
+     - 29
+     - ``sg_clock_gate_1``
+     - 2 ``clkbuf_16``
+     - 5.4 (35)
+   * - Compton flags of one strip
+     - 8
+     - 12
+     - ``sg_clock_gate_4`` (``sdlclkp_4``)
+     - none
+     - 2.4 (11)
+   * - queue FIFO entry
+     - 64
+     - 7
+     - ``sg_clock_gate_2`` (``sdlclkp_2``)
+     - none
+     - 1.8 (50)
+   * - queue slot index
+     - 96
+     - 4
+     - ``sg_clock_gate_1``
+     - none
+     - 1.1 (7)
+
+Counted from the cells' Liberty areas, the gate cells of release 1.3 take
+17,675 um2 after repair (284 gates and 528 copies). The new structure takes
+the 284 gates, 5,440 um2 at the wrappers' sizes, and 224 leaf buffers,
+5,605 um2, about 6,600 um2 less, before the builder's own sizing and cluster
+buffers. The copies' clock pins were clocked in every cycle whatever their
+enable, while a leaf buffer toggles only while its gate is open, so the clock
+power falls as well. The builder sizes the gates by their load, as it did in
+release 1.3.
+
+The rows are sized from the netlist again, as up to release 1.2. Taps, the
+leaf buffers, the tree and repair add 12.4% of the scan netlist's area, and
+the floorplan takes the rows that put the partition at 49.85% after repair,
+the middle of the 49.5% to 50.2% that the utilisation check holds. A row
+moves the utilisation by about 0.2 points. With the netlist of release 1.4
+this gives 260 rows, a partition of 760.38 x 718.08 um. The top stacks its die
+on it, and its SRAM rows sit 0.5 to 1.5 um above a routing-cell edge, so the
+die grows in steps: 245 to 258 partition rows give 3,142.72 x 1,936.64 um and
+259 to 268 give 3,142.72 x 1,972.00 um. At 260 rows the die is 3,142.72 x
+1,972.00 um. Height costs power, about 0.03 mW a row (run record 18), and the
+partition's goal left 0.12 mW of room at 75 MHz and the core's 0.39 mW. The
+clock power saved by the copies is larger than the 16 rows' 0.5 mW. The
+layout runs of run record 22 give the figures.
+
+The clock tree stage holds the tree to limits derived from the flat room of
+release 1.3, whose flat timing gave an insertion of 5.422 ns against the
+6.0 ns cap and a spread of 0.612 ns against 0.7 ns. The partition's latest
+leaf may take that insertion room less 0.1 ns for routing, and its spread the
+spread room less 0.03 ns, over release 1.3's tree (1.859 to 2.197 ns at ss,
+0.739 to 0.902 ns at ff). These limits replace the 0.2 ns rise target of
+release 1.3, whose miss (0.256 ns) stays recorded in run record 18.
+
+.. list-table:: Clock tree stage limits, clk leaves
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Corner
+     - Latest leaf
+     - Spread
+   * - ss
+     - 2.675 ns
+     - 0.396 ns
+   * - ff
+     - 1.380 ns
+     - 0.220 ns
+
+The stage reports each gate group's cells, register pins, loads, delays,
+leaf buffers and arrivals at ss and ff, and the flow stops on a miss.
+
+Rules:
+
+- The partition's RTL changes only in its gate wrappers' cell sizes. The gate
+  proof's ungated reference and its faulty enables are written again with the
+  wrappers, and each faulty enable fails the proof again. No enable is made
+  narrower: a channel enable without its stored region bits needs an inductive
+  proof of an invariant from the flushed state, and a stale region bit held by
+  a wrong enable drops a real event (AR-4).
+- The width stays 760.38 um. The ``disc_hit`` pins keep release 1.0's shapes
+  and positions, ``edge_e_out[i]`` stays level with ``edge_w_in[i]`` and
+  ``edge_e_in[i]`` with ``edge_w_out[i]``, and the north pins stay on the north
+  edge. The top's south edge is release 1.0's, its other pins move with the
+  band they serve, and every edge keeps its order (see Floorplan).
+- The utilisation after repair is held between 49.5% and 50.2% by
+  ``make check_utilisation-strip_group`` on the repaired database.
 
 RTL freeze
 ----------
@@ -1344,7 +1488,8 @@ keeps this RTL unchanged. Its saturated-increment field is one patch in
 Release 1.3 changes the partition's RTL alone, for the clock gating of the
 section "Power recovery in the partition (release 1.3)"; its reason is the
 power record of release 1.2 (run record 17). The top's RTL, the ECO patch and
-the testbench stay as released.
+the testbench stay as released. Release 1.4 changes only the cell sizes of the
+partition's gate wrappers; its reason is the area table of run record 21.
 
 Functional ECO
 --------------
