@@ -2,7 +2,9 @@
   "top": "count_core",
   "files": [
     "build/eco/src/rtl/clock_gate.sv",
-    "build/eco/src/rtl/sg_clock_gate.sv",
+    "build/eco/src/rtl/sg_clock_gate_1.sv",
+    "build/eco/src/rtl/sg_clock_gate_2.sv",
+    "build/eco/src/rtl/sg_clock_gate_4.sv",
     "build/eco/src/rtl/sync_2ff.sv",
     "build/eco/src/rtl/reset_sync.sv",
     "build/eco/src/rtl/sg_capture.sv",

@@ -38,7 +38,7 @@ module sg_capture (
 
     assign active = (|disc_hit[48*strip +: 48]) | (|strip_code);
 
-    sg_clock_gate u_gate (
+    sg_clock_gate_1 u_gate (
       .clk       (clk),
       .enable    (active),
       .scan_en   (scan_en),

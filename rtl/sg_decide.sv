@@ -130,7 +130,7 @@ module sg_decide #(
     logic        compton_clk;
     logic [11:0] stored_compton;
 
-    sg_clock_gate u_gate (
+    sg_clock_gate_4 u_gate (
       .clk       (clk),
       .enable    (~run | (|channel_own_active[12*strip +: 12]) | (|stored_compton)),
       .scan_en   (scan_en),

@@ -85,7 +85,7 @@ module sg_strip_queue (
   // valid decision, a pending slot or a pop, or loads zero over a non-zero
   // count, so the clock stops while there is none of these, when they would
   // load what they hold. The registers are reset, so the gate takes no force.
-  sg_clock_gate u_state_gate (
+  sg_clock_gate_1 u_state_gate (
     .clk       (clk),
     .enable    ((|decision_valid) | (|slot_valid) | pop | (|occupied_count) | occupied_freed | (|discard_count)),
     .scan_en   (scan_en),
@@ -105,7 +105,7 @@ module sg_strip_queue (
     logic       slot_clk;
     logic [3:0] stored_index;
 
-    sg_clock_gate u_gate (
+    sg_clock_gate_1 u_gate (
       .clk       (clk),
       .enable    (accept[segment]),
       .scan_en   (scan_en),
@@ -164,7 +164,7 @@ module sg_strip_queue (
     logic       entry_clk;
     logic [6:0] stored_entry;
 
-    sg_clock_gate u_gate (
+    sg_clock_gate_2 u_gate (
       .clk       (clk),
       .enable    (push & (write_pointer[2:0] == 3'(entry))),
       .scan_en   (scan_en),

@@ -1,5 +1,7 @@
 rtl/clock_gate.sv
-rtl/sg_clock_gate.sv
+rtl/sg_clock_gate_1.sv
+rtl/sg_clock_gate_2.sv
+rtl/sg_clock_gate_4.sv
 rtl/sync_2ff.sv
 rtl/reset_sync.sv
 rtl/sg_capture.sv

@@ -89,7 +89,7 @@ module strip_group #(
   // zeros, so that they would load the zeros they hold. The gates stay open
   // while run is 0, so that the reset's flush reaches every position.
   for (genvar channel = 0; channel < 96; channel++) begin : g_channel_gate
-    sg_clock_gate u_gate (
+    sg_clock_gate_1 u_gate (
       .clk       (clk),
       .enable    (~run | input_active[channel] | compare_active[channel] | window_active[channel] |
                   decision_active[channel]),

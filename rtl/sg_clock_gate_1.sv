@@ -1,14 +1,13 @@
-// Partition clock gate wrapper
+// Partition clock gate, sdlclkp_1
 
-module sg_clock_gate (
+module sg_clock_gate_1 (
   input  logic clk,
   input  logic enable,
   input  logic scan_en,
   output logic gated_clk
 );
 
-  // Take the four-times cell, which drives a group's leaf stage at a sharp edge
-  sky130_fd_sc_hd__sdlclkp_4 u_cell (
+  sky130_fd_sc_hd__sdlclkp_1 u_cell (
     .CLK  (clk),
     .GATE (enable),
     .SCE  (scan_en),

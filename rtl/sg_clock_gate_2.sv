@@ -1,0 +1,17 @@
+// Partition clock gate, sdlclkp_2
+
+module sg_clock_gate_2 (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  sky130_fd_sc_hd__sdlclkp_2 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (scan_en),
+    .GCLK (gated_clk)
+  );
+
+endmodule
