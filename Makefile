@@ -83,6 +83,7 @@ help:
 	@echo "make floorplan-strip_group  floorplan, power grid and scan flops"
 	@echo "make place-strip_group   placement with timing repair"
 	@echo "make check-strip_group   hold the placed partition to its floorplan and scan targets"
+	@echo "make check_utilisation-strip_group  hold the repaired partition's utilisation to 49.5% to 50.2%"
 	@echo "make layout-strip_group  clock tree, repair, routes, fill, reports and GDS of the partition"
 	@echo "                         (stages: clock_tree repair global_route route fill report gds)"
 	@echo "make views-strip_group   the partition's abstract and timing views for the top"
@@ -165,6 +166,11 @@ $(SG)/placed.odb: $(SG)/placed.inputs
 
 check-strip_group: $(SG)/placed.odb
 	$(call layout,flow/strip_group/check_place.tcl,$(SG)/logs/check_place.log)
+
+# Utilisation after repair, held to the requirements' 50%
+.PHONY: check_utilisation-strip_group
+check_utilisation-strip_group: $(SG)/repaired.odb
+	$(call layout,flow/strip_group/check_utilisation.tcl,$(SG)/logs/check_utilisation.log)
 
 # Partition stages after placement: each reads the database of the stage
 # before it and writes its own, and runs again when its stamp changes
@@ -559,7 +565,7 @@ $(foreach grade,$(GRADES),$(eval $(call grade_rules,$(grade))))
 # and the last lines give each step's verdict.
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := lef_check check-count_core check-count_core_eco check-power-sources scan_shift-strip_group scan_shift-count_core xcheck equiv_routed-strip_group \
+OWN_CHECKS := lef_check check-strip_group check_utilisation-strip_group check-count_core check-count_core_eco check-power-sources scan_shift-strip_group scan_shift-count_core xcheck equiv_routed-strip_group \
     gate_proof-strip_group gate_fault-strip_group valid_reset-strip_group \
     $(foreach grade,$(GRADES),$(addsuffix -$(grade),$(GRADE_CHECKS)))
 

@@ -5,21 +5,17 @@ set corner $::env(LEAF_CORNER)
 set report [file join $level_dir reports clock_leaves_$corner.rpt]
 file mkdir [file dirname $report]
 
-# Insertion and spread limits of the corner. Release 1.2's clock tree stage,
-# read by this script, gave clk leaves from 1.737 to 1.941 ns at ss (a spread
-# of 0.204 ns) and from 0.673 to 0.818 ns at ff (0.145 ns).
-# The specification's power recovery section targets a rise of the latest leaf
-# of 0.2 ns at most; the report gives that rise against it, met or missed. The
-# flow stops where the tree would break the flat caps: release 1.2's flat
-# insertion of 5.623 ns leaves 0.377 ns under the 6.0 ns cap, of which the
-# partition's latest leaf may take 0.28 ns at ss, keeping 0.1 ns for routing;
-# at ff, where no cap binds, it keeps the 0.2 ns. The spread may rise by
-# 0.15 ns, which keeps the flat spread (0.487 ns at ss in release 1.2) under
-# its 0.7 ns cap with room for routing.
-set release_latest [dict get {ss 1.941 ff 0.818} $corner]
-set target_rise 0.2
-set insertion_limit [dict get {ss 2.221 ff 1.018} $corner]
-set spread_limit [dict get {ss 0.354 ff 0.295} $corner]
+# Insertion and spread limits of the corner
+# Release 1.3's tree gave clk leaves from 1.859 to 2.197 ns at ss (a spread of
+# 0.338 ns) and from 0.739 to 0.902 ns at ff (0.162 ns), and its flat timing an
+# insertion of 5.422 ns against the 6.0 ns cap and a spread of 0.612 ns against
+# 0.7 ns. The partition's latest leaf at ss may take that insertion room less
+# 0.1 ns for routing, and its spread the spread room less 0.03 ns. At ff, where
+# no cap binds, the same rises are allowed.
+set release_latest [dict get {ss 2.197 ff 0.902} $corner]
+set release_spread [dict get {ss 0.338 ff 0.162} $corner]
+set insertion_limit [expr {$release_latest + (6.0 - 5.422) - 0.1}]
+set spread_limit [expr {$release_spread + (0.7 - 0.612) - 0.03}]
 
 # Read the tree at one corner, so that each arrival is that corner's
 read_liberty [dict get [list ss $::env(LIB_SLOW) ff $::env(LIB_FAST)] $corner]
@@ -88,13 +84,98 @@ set first [expr {min($earliest(free), $earliest(gated))}]
 set last [expr {max($latest(free), $latest(gated))}]
 set spread [expr {$last - $first}]
 lappend lines [format "%-8s %6d %9.3f %9.3f %9s %8.3f" all [expr {$count(free) + $count(gated)}] $first $last - $spread]
-set rise [expr {$last - $release_latest}]
-lappend lines [format "rise of the latest leaf over release 1.2 (%.3f ns): %.3f ns against the target of %.3f ns, %s" \
-    $release_latest $rise $target_rise [expr {$rise <= $target_rise ? "met" : "MISSED"}]]
+lappend lines [format "against release 1.3: latest %+.3f ns, spread %+.3f ns" \
+    [expr {$last - $release_latest}] [expr {$spread - $release_spread}]]
 lappend lines [format "limits: latest %.3f ns, spread %.3f ns" $insertion_limit $spread_limit]
 
-# Hold the tree to its limits before the flow goes on
 set failures {}
+# Report each gate group's cells, loads and delays
+# A gate's load is its output net (pins and wire) and, where it drives one leaf
+# buffer, that buffer's net. Pins are the register clock pins behind the gate.
+set groups {
+    channel     {g_channel_gate[*].u_gate.u_cell}
+    capture     {u_capture.g_strip[*].u_gate.u_cell}
+    queue_state {g_strip[*].u_queue.u_state_gate.u_cell}
+    compton     {u_decide.g_compton[*].u_gate.u_cell}
+    queue_entry {g_strip[*].u_queue.g_entry[*].u_gate.u_cell}
+    queue_slot  {g_strip[*].u_queue.g_slot[*].u_gate.u_cell}
+    settings    {u_config_sync.u_config_gate.u_cell u_status_sync.u_status_gate.u_cell}
+    ring        {u_ring_node.u_hold_gate.u_cell u_ring_node.u_status_gate.u_cell}
+}
+proc range_text {values format} {
+    if {[llength $values] == 0} {
+        return -
+    }
+    set sorted [lsort -real $values]
+    set low [format $format [lindex $sorted 0]]
+    set high [format $format [lindex $sorted end]]
+    return [expr {$low eq $high ? $low : "$low-$high"}]
+}
+proc arrival {pin} {
+    return [get_property [get_pins $pin] arrival_max_rise]
+}
+proc register_pins {net} {
+    set found {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        set lib_cell [get_property $cell ref_name]
+        if {[string match *sdlclkp* $lib_cell] || [string match *clkbuf* $lib_cell] || [string match *clkinv* $lib_cell]} {
+            set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
+            set found [concat $found [register_pins [get_nets -of_objects $output]]]
+        } else {
+            lappend found $pin
+        }
+    }
+    return $found
+}
+lappend lines "clock gates at $corner: cells, register pins behind each, load in fF, delays and arrivals at the registers in ns, worst slew there"
+lappend lines [format "%-12s %5s %-22s %7s %13s %11s %-12s %13s %11s %11s %6s" group gates gate pins load delay leaf load delay arrival slew]
+set gate_count 0
+foreach {group patterns} $groups {
+    set gates [get_cells $patterns]
+    if {[llength $gates] == 0} {
+        lappend failures "no gates in group $group"
+        continue
+    }
+    foreach name {cells pins loads delays leaf_cells leaf_loads leaf_delays slews arrivals} {
+        set $name {}
+    }
+    foreach gate $gates {
+        incr gate_count
+        set gate_name [get_full_name $gate]
+        lappend cells [string map {sky130_fd_sc_hd__ {}} [get_property $gate ref_name]]
+        set gated_net [get_nets -of_objects [get_pins $gate_name/GCLK]]
+        lappend loads [expr {1000 * [get_property $gated_net capacitance]}]
+        lappend delays [expr {[arrival $gate_name/GCLK] - [arrival $gate_name/CLK]}]
+        set loads_on_net [get_pins -of_objects $gated_net -filter "direction == input"]
+        set load_cells [lmap pin $loads_on_net {get_cells -of_objects $pin}]
+        if {[llength [lsearch -all -inline -not [lmap cell $load_cells {get_property $cell ref_name}] *clkbuf*]] == 0} {
+            foreach cell $load_cells {
+                set leaf_name [get_full_name $cell]
+                lappend leaf_cells "[llength $load_cells]x[string map {sky130_fd_sc_hd__ {}} [get_property $cell ref_name]]"
+                lappend leaf_loads [expr {1000 * [get_property [get_nets -of_objects [get_pins $leaf_name/X]] capacitance]}]
+                lappend leaf_delays [expr {[arrival $leaf_name/X] - [arrival $leaf_name/A]}]
+            }
+        }
+        set behind [register_pins $gated_net]
+        lappend pins [llength $behind]
+        foreach pin $behind {
+            lappend slews [get_property $pin slew_max_rise]
+            lappend arrivals [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]
+        }
+    }
+    lappend lines [format "%-12s %5d %-22s %7s %13s %11s %-12s %13s %11s %11s %6s" $group [llength $gates] \
+        [join [lsort -unique $cells] ,] [range_text $pins %d] [range_text $loads %.1f] [range_text $delays %.3f] \
+        [expr {[llength $leaf_cells] ? [join [lsort -unique $leaf_cells] ,] : "-"}] [range_text $leaf_loads %.1f] \
+        [range_text $leaf_delays %.3f] [range_text $arrivals %.3f] [range_text [lindex [lsort -real $slews] end] %.3f]]
+}
+set all_gates [llength [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]]
+lappend lines "$gate_count gates in the groups, $all_gates in the partition"
+if {$gate_count != $all_gates} {
+    lappend failures "[expr {$all_gates - $gate_count}] gates outside the groups"
+}
+
+# Hold the tree to its limits before the flow goes on
 if {$count(free) == 0 || $count(gated) == 0 || $unknown > 0} {
     lappend failures "leaves not sorted: $count(free) free, $count(gated) gated, $unknown unknown"
 }

@@ -35,12 +35,14 @@ puts [format "floorplan: %d cells, %.0f um2, %d flops, scan adds %.0f um2 (%.1f%
     [llength [$block getInsts]] $cell_area $flop_count $scan_growth [expr {100 * $scan_growth / $cell_area}]]
 
 # Size the core
-# Taps, the clock tree and repair add utilisation after this step. The routed
-# partition at W = 3 grew by 4.5 points from this start, so the scan netlist
-# starts 4.5 points under the 50% target.
-set final_utilisation 0.50
-set start_utilisation [expr {$final_utilisation - 0.045}]
-set core_area [expr {$scan_area / $start_utilisation}]
+# Taps, the leaf buffers, the clock tree and repair add area after this step:
+# 12.4% of the scan netlist's area in a build of the leaf-buffer tree in 258
+# rows, where it varied by about 0.3 points from one placement to the next. The
+# rows aim at 49.85% after repair, the middle of the 49.5% to 50.2% that the
+# utilisation check holds, and one row moves it by about 0.2 points.
+set growth 0.124
+set target_utilisation 0.4985
+set repaired_area [expr {$scan_area * (1 + $growth)}]
 
 # Fix the width, so that the partition grows in height only
 # The SRAM row is four 683.1 um macros, two 60 um channels and the 250 um spine.
@@ -55,14 +57,9 @@ set die_width [expr {floor(($sram_row - 3 * 20.0) / 4 / $site_width) * $site_wid
 set margin_y [expr {2 * $row_height}]
 set margin_x [expr {ceil($margin_y / $site_width) * $site_width}]
 set core_width [expr {$die_width - 2 * $margin_x}]
-set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
-# The outline is release 1.0's, 244 rows (760.38 x 674.56 um), which every
-# later release keeps so that its LEF stays the same. The utilisation follows
-# from it; the sizing above gave these rows for release 1.0's netlist.
-set sized_rows $rows
-set rows 244
-puts [format "floorplan: %d rows sized for the netlist, %d rows of release 1.0's outline, start utilisation %.1f%%" \
-    $sized_rows $rows [expr {100 * $scan_area / ($core_width * $rows * $row_height)}]]
+set rows [expr {int(round($repaired_area / $target_utilisation / $core_width / $row_height))}]
+puts [format "floorplan: %d rows for %.0f um2 after repair, start utilisation %.1f%%" \
+    $rows $repaired_area [expr {100 * $scan_area / ($core_width * $rows * $row_height)}]]
 set die_height [expr {$rows * $row_height + 2 * $margin_y}]
 puts [format "floorplan: die %.2f x %.2f um, %d rows, core %.0f um2" $die_width $die_height $rows [expr {$core_width * $rows * $row_height}]]
 initialize_floorplan -site unithd \
