@@ -92,7 +92,9 @@ help:
 	@echo "make equiv_routed-strip_group  the same for the routed netlist"
 	@echo "make scan_shift-LEVEL    shift a pattern through every scan chain of the routed netlist"
 	@echo "make xcheck              four-state simulation of the top's RTL, no unknown control output after reset"
-	@echo "make lef_check           the partition's and the top's LEF against release 1.0's"
+	@echo "make lef_check           the partition's and the top's LEF: what release 1.0 fixes, and release 1.4's tables"
+	@echo "make lef_tables          write release 1.4's LEF tables from the final layouts"
+	@echo "make lef_check_fault     the LEF check on a copy with one south pin moved, which must fail"
 	@echo "make gate_proof-strip_group  prove each clock gate's group equal to release 1.2's ungated partition"
 	@echo "make gate_fault-strip_group  the same proof on enables that leave out one input, which must fail"
 	@echo "make valid_reset-strip_group  the decision valid bits under the core reset, on the RTL and on a faulty copy"
@@ -565,7 +567,7 @@ $(foreach grade,$(GRADES),$(eval $(call grade_rules,$(grade))))
 # and the last lines give each step's verdict.
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := lef_check check-strip_group check_utilisation-strip_group check-count_core check-count_core_eco check-power-sources scan_shift-strip_group scan_shift-count_core xcheck equiv_routed-strip_group \
+OWN_CHECKS := lef_check lef_check_fault check-strip_group check_utilisation-strip_group check-count_core check-count_core_eco check-power-sources scan_shift-strip_group scan_shift-count_core xcheck equiv_routed-strip_group \
     gate_proof-strip_group gate_fault-strip_group valid_reset-strip_group \
     $(foreach grade,$(GRADES),$(addsuffix -$(grade),$(GRADE_CHECKS)))
 

@@ -1,15 +1,40 @@
-# Abstract views of both levels against those of release 1.0
+# Abstract views of both levels
 
-# The faster speed grade is built on the layout of release 1.0, and chip
-# integration must see the same abstracts: the partition's and the top's LEF
-# must give the size, pins and shapes of the tables written from release 1.0's
-# clean build (commit 5e0a517). The comparison runs at every call.
-LEF_TABLE_strip_group ?= tests/cases/release_1.0_strip_group_lef.tsv
-LEF_TABLE_count_core ?= tests/cases/release_1.0_count_core_lef.tsv
+# Chip integration places against release 1.0's abstracts, and a taller
+# partition and top keep what the integration sees of them: the south edge's
+# pin shapes and the pin order along every edge, and in the partition its width,
+# its boundary pairs and its north pins. Release 1.0's tables were written from
+# its clean build (commit 5e0a517) and stay as they are. Each LEF is also
+# compared in full (size, pins, shapes and obstructions) with the table of the
+# current release, which `make lef_tables` writes from the final layouts. Until
+# that table exists, its comparison fails.
+LEF_KEPT_strip_group := tests/cases/release_1.0_strip_group_lef.tsv
+LEF_KEPT_count_core := tests/cases/release_1.0_count_core_lef.tsv
+LEF_RELEASE ?= 1.4
+LEF_TABLE_strip_group ?= tests/cases/release_$(LEF_RELEASE)_strip_group_lef.tsv
+LEF_TABLE_count_core ?= tests/cases/release_$(LEF_RELEASE)_count_core_lef.tsv
+TOP_LEF := $(HANDOFF_VIEWS)/count_core.lef
 
-.PHONY: lef_check
-lef_check: $(PARTITION_LEF) $(HANDOFF_VIEWS)/count_core.lef
+.PHONY: lef_check lef_tables lef_check_fault
+lef_check: $(PARTITION_LEF) $(TOP_LEF)
 	@status=0; \
+	python3 scripts/lef_check.py kept --partition $(PARTITION_LEF) $(LEF_KEPT_strip_group) || status=1; \
+	python3 scripts/lef_check.py kept $(TOP_LEF) $(LEF_KEPT_count_core) || status=1; \
 	python3 scripts/lef_check.py compare $(PARTITION_LEF) $(LEF_TABLE_strip_group) || status=1; \
-	python3 scripts/lef_check.py compare $(HANDOFF_VIEWS)/count_core.lef $(LEF_TABLE_count_core) || status=1; \
+	python3 scripts/lef_check.py compare $(TOP_LEF) $(LEF_TABLE_count_core) || status=1; \
 	exit $$status
+
+# Tables of the current release from the final layouts, named by the commit
+# they were built from
+lef_tables: $(PARTITION_LEF) $(TOP_LEF)
+	@origin="release $(LEF_RELEASE), commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes'), make lef_tables"; \
+	python3 scripts/lef_check.py write $(PARTITION_LEF) $(LEF_TABLE_strip_group) --note "$(PARTITION_LEF) of $$origin" && \
+	python3 scripts/lef_check.py write $(TOP_LEF) $(LEF_TABLE_count_core) --note "$(TOP_LEF) of $$origin"
+
+# Failing case: a copy of the partition's LEF with one disc_hit pin moved east
+# by one met2 track must fail the check on that pin alone
+LEF_FAULT := $(BUILD)/lef_fault
+lef_check_fault: $(PARTITION_LEF)
+	@mkdir -p $(LEF_FAULT)
+	python3 tests/lef_check_fault.py $(PARTITION_LEF) $(TECH_LEF) $(LEF_KEPT_strip_group) $(LEF_FAULT) \
+	    --pin 'disc_hit[200]' 2>&1 | tee $(LEF_FAULT)/lef_check_fault.log

@@ -29,7 +29,7 @@ $(TOP_PARTITION_LEF): $(PARTITION_LEF) $(TOP_FLOW)/antenna_lef.tcl
 
 # Floorplan: die, blocks, blockages, taps and scan flops
 TOP_FLOORPLAN_FILES = $(TOP_NETLIST) $(TOP_SDC) $(TOP_MACRO_LEFS) $(TOP_LIBS) \
-    $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/liberty.tcl flow/common/scan_swap.tcl
+    $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/stack.tcl $(TOP_FLOW)/liberty.tcl flow/common/scan_swap.tcl
 
 $(TOP_BUILD)/floorplan.inputs: FORCE $(TOP_NETLIST) $(TOP_MACRO_LEFS) $(SRAM_LIB)
 	$(call stamp,$(TOP_FLOORPLAN_FILES),$(call layout,$(TOP_FLOW)/floorplan.tcl,))
@@ -40,7 +40,8 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.inputs
 
 # Pins
 $(TOP_BUILD)/pins.inputs: FORCE $(TOP_BUILD)/floorplan.odb
-	$(call stamp,$(TOP_BUILD)/floorplan.odb $(TOP_SDC) $(TOP_FLOW)/pins.tcl,$(call layout,$(TOP_FLOW)/pins.tcl,))
+	$(call stamp,$(TOP_BUILD)/floorplan.odb $(TOP_SDC) $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/stack.tcl $(LEF_KEPT_count_core) \
+	    $(LEF_KEPT_strip_group),$(call layout,$(TOP_FLOW)/pins.tcl,))
 
 $(TOP_BUILD)/pins.odb: $(TOP_BUILD)/pins.inputs
 	$(call layout,$(TOP_FLOW)/pins.tcl,$(TOP_BUILD)/logs/pins.log)

@@ -105,47 +105,14 @@ if {$spine < 200.0 || $spine > 300.0} {
 }
 
 # Height: the stack from the south edge, in rows from the die origin
-# South strip: rows for the 1,536 input buffers under the partitions
-# South channel: event wires, set A's write ports, ring, resets and clock
-# Middle band: bank pipelines, read registers and the readout bus
-# North strip: set B's write ports
-set south_strip 20.0
-set south_channel 100.0
-set middle_band 200.0
-set north_strip 60.0
-set margin_rows [expr {int([snap_up 10.0 $row_height] / $row_height + 0.5)}]
-set south_strip_rows [expr {int([snap_up $south_strip $row_height] / $row_height + 0.5)}]
-set partition_row [expr {$margin_rows + $south_strip_rows}]
-set nominal_a [expr {int(ceil($partition_row + ($partition_height + $south_channel) / $row_height - 1e-6))}]
-
-# Each SRAM top edge should lie 0.5 to 1.5 um above a global routing cell edge
-# (15 met2 pitches from the die origin): edges 0.8 and 1.5 um above one routed,
-# 2.5 and 3.6 um overflowed. Take the nearest row that gives this.
-set gcell [expr {15 * $met2_pitch}]
-proc grid_row {nominal} {
-  global gcell row_height sram_height
-  set best {}
-  for {set shift -9} {$shift <= 9} {incr shift} {
-    set row [expr {$nominal + $shift}]
-    set offset [expr {fmod($row * $row_height + $sram_height, $gcell)}]
-    if {$offset < 0.5 || $offset > 1.5} {
-      continue
-    }
-    set cost [expr {abs($shift) + abs($offset - 0.8)}]
-    if {$best eq {} || $cost < [lindex $best 0]} {
-      set best [list $cost $row $offset]
-    }
-  }
-  if {$best eq {}} {
-    puts "ERROR: no SRAM row near row $nominal meets the routing grid"
-    exit 1
-  }
-  puts [format "SRAM row %d: top edge %.2f um above a routing cell edge" [lindex $best 1] [lindex $best 2]]
-  return [lindex $best 1]
+source [file join [file dirname [info script]] stack.tcl]
+if {[catch {stack_rows $partition_height $row_height $sram_height $met2_pitch} stack]} {
+  puts "ERROR: $stack"
+  exit 1
 }
-set row_a [grid_row $nominal_a]
-set row_b [grid_row [expr {$row_a + int(ceil(($sram_height + $middle_band) / $row_height - 1e-6))}]]
-set top_row [expr {int(ceil($row_b + ($sram_height + $north_strip) / $row_height - 1e-6))}]
+dict with stack {}
+puts [format "SRAM row %d: top edge %.2f um above a routing cell edge" $row_a $offset_a]
+puts [format "SRAM row %d: top edge %.2f um above a routing cell edge" $row_b $offset_b]
 
 # The west and east margins carry the wires to the outer SRAMs' side pins
 set margin_x [snap_up 20.0 $site_width]
