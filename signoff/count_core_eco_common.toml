@@ -10,8 +10,8 @@ gds = "build/count_core_eco/final.gds"
 [frozen]
 start = "build/count_core/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_10354_", "_10355_", "rebuffer1714", "rebuffer1715"]
-reason = "the ECO adds the saturated-increment logic and its buffers and moves no start cell; on the release 1.1 top rebuilt against the partition views of release 1.3 it removes _10355_ (a221o_1), the select of u_ring_node.shift_register[31] that took ring_sdi, which now comes from shift_register[32], and _10354_ (and2_1), rebuffer1714 (bufinv_8) and rebuffer1715 (inv_4), which fed only that select"
+except = ["_09210_", "_10308_", "rebuffer1721", "rebuffer1722"]
+reason = "the ECO adds the saturated-increment logic and its buffers and moves no start cell; on the release 1.1 top rebuilt against the partition views of release 1.4 it removes _10308_ (a221o_1), the select of u_ring_node.shift_register[31] that took ring_sdi, which now comes from shift_register[32], and _09210_ (nor2b_1), rebuffer1721 and rebuffer1722 (clkinv_4), which fed only that select"
 
 # Cells added: within twice the estimate of 600 (the specification, functional ECO)
 [[goal]]

@@ -320,6 +320,38 @@ proc isolate_new_loads {block nets start_cells {behind 1}} {
       }
       continue
     }
+
+    # A start net that an earlier round's buffer still left too slow gets its
+    # own loads back: the buffer gives way to a copy of the start driver on the
+    # driver's inputs, whose nets have the stronger drivers. A buffer behind
+    # the buffer would only lengthen the chain by one each round.
+    set old [[lindex $loads 0] getInst]
+    if {[llength $loads] == 1 && [string match eco_isolate_* [$old getName]]} {
+      set index [incr ::isolation_count]
+      set copy [odb::dbInst_create $block [$driver getMaster] eco_copy_$index]
+      set output [[$old findITerm X] getNet]
+      foreach iterm [$driver getITerms] {
+        set driver_net [$iterm getNet]
+        if {$driver_net eq "NULL" || [$driver_net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        if {[$iterm isInputSignal]} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect $driver_net
+        } elseif {[$iterm isOutputSignal]} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect $output
+        }
+      }
+      foreach iterm [$old getITerms] {
+        $iterm disconnect
+      }
+      odb::dbInst_destroy $old
+      $copy setLocation {*}[$driver getLocation]
+      $copy setPlacementStatus PLACED
+      puts "eco route: eco_copy_$index copies [$driver getName] for the new loads of [$net getName]"
+      lappend isolated $copy
+      continue
+    }
+
     set index [incr ::isolation_count]
     set buffer [odb::dbInst_create $block $master eco_isolate_$index]
     set output [odb::dbNet_create $block eco_isolate_net_$index]
