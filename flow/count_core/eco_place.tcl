@@ -360,9 +360,12 @@ foreach line $chained {
 puts "eco place: [llength $chained] new flops on scan chains"
 
 # Give each leaf's new flops a leaf buffer of their own, beside the leaf's
-# driver and on the same parent net, unless a single new flop lies close
+# driver and on the same parent net
 # The new leaf has as many buffers above it as its neighbour, so the insertion
-# delay stays balanced, and the start leaf keeps its loads and slew.
+# delay stays balanced, and the start leaf keeps its loads and slew. A single
+# new flop within 60 um once joined its leaf instead, and on the top rebuilt
+# against the partition of release 1.4 one such flop, 36 um from a clkbuf_8
+# with 17 flops, took all 18 to 160 ps at tt, over the 150 ps limit.
 set eco_clock_cells {}
 dict for {leaf_name flops} $leaf_loads {
   set leaf [$block findNet $leaf_name]
@@ -383,7 +386,7 @@ dict for {leaf_name flops} $leaf_loads {
     set farthest [expr {max($farthest, abs($fx - $dx) + abs($fy - $dy))}]
   }
   set input [$driver findITerm A]
-  if {[llength $flops] == 1 && $farthest <= 60 * $dbu || $input eq "NULL"} {
+  if {$input eq "NULL"} {
     foreach flop $flops {
       [$flop findITerm CLK] connect $leaf
     }

@@ -202,8 +202,12 @@ class Patterns:
         # An inverted register output is the complement of its true output
         if key.startswith("register:") and key.endswith("/Q_N"):
             return self.mask ^ self.value(key[:-4] + "/Q")
-        # Scan and test inputs stay at their functional values
-        if key in ("port:scan_en", "port:scan_mode") or key.startswith("port:scan_in"):
+        # The scan enable and scan inputs stay at their functional values, as
+        # in sign-off's comparison with the RTL. scan_mode takes patterns like
+        # any input: held at 0, the reset before the ring's scan bypass mux
+        # read as equal to the reset after it, and two new ring bits took their
+        # reset from a copy of the wrong one.
+        if key == "port:scan_en" or key.startswith("port:scan_in"):
             self.values[key] = 0
             return 0
         bus, bit = self.bus_of(key)
