@@ -106,10 +106,12 @@ flow_steps=(
   # periods in make signoff.
   "bench_period-82mhz make bench_period-82mhz"
 
-  # Place the partition and hold it to its floorplan and scan targets
+  # Place the partition and hold it to its floorplan and scan targets, then
+  # build its clock tree and repair it, and hold it to the 50% utilisation
   "place-strip_group make place-strip_group"
   "gate-strip_group make gate-strip_group"
   "floorplan-strip_group make check-strip_group"
+  "utilisation-strip_group make check_utilisation-strip_group"
 
   # Prove the placed partition equal to its RTL
   "equiv-strip_group make equiv-strip_group"

@@ -1,5 +1,5 @@
-# Boxes of the partition's clock gates and of the flops on their outputs, for
-# the picture with the gates marked
+# Boxes of the partition's clock gates, the buffers behind them and their
+# flops, for the picture with the gates marked
 
 read_db [file join $::env(SG_DIR) final.odb]
 set block [ord::get_db_block]
@@ -11,24 +11,41 @@ proc write_box {out inst kind} {
     puts $out [format "%s %.2f %.2f %.2f %.2f %s" [$inst getName] [expr {[$box xMin] / double($units)}] \
         [expr {[$box yMin] / double($units)}] [expr {[$box xMax] / double($units)}] [expr {[$box yMax] / double($units)}] $kind]
 }
-set gates 0
-set leaves 0
+
+# Follow a gated net through its buffers to the flops
+proc write_loads {out net} {
+    global count
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential]} {
+            write_box $out $inst flop
+            incr count(flop)
+        } elseif {[regexp {clkbuf|clkinv} [$master getName]]} {
+            write_box $out $inst buffer
+            incr count(buffer)
+            set output [[$inst findITerm [expr {[string match *clkinv* [$master getName]] ? "Y" : "X"}]] getNet]
+            if {$output ne "NULL"} {
+                write_loads $out $output
+            }
+        }
+    }
+}
+
+array set count {gate 0 buffer 0 flop 0}
 foreach inst [$block getInsts] {
     if {![string match *sdlclkp* [[$inst getMaster] getName]]} {
         continue
     }
     write_box $out $inst gate
-    incr gates
+    incr count(gate)
     set gated_net [[$inst findITerm GCLK] getNet]
-    if {$gated_net eq "NULL"} {
-        continue
-    }
-    foreach iterm [$gated_net getITerms] {
-        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
-            write_box $out [$iterm getInst] leaf
-            incr leaves
-        }
+    if {$gated_net ne "NULL"} {
+        write_loads $out $gated_net
     }
 }
 close $out
-puts "gate cells: $gates gates and $leaves flops on their outputs"
+puts "gate cells: $count(gate) gates, $count(buffer) buffers behind them and $count(flop) flops"
