@@ -147,6 +147,88 @@ and ``make flat-timing-75mhz``) gives these worst slacks.
      - +12.904 ns
      - +0.103 ns
 
+The taller partition of release 1.4
+-----------------------------------
+
+Release 1.4 sizes the partition's rows from its netlist again (specification,
+section "The gated partition at 50% utilisation"). The partition is 760.38 x
+718.08 um, with its core from (5.52, 5.44) to (754.86, 712.64) um in 260 rows,
+and its repaired cells take 49.89% of the core (``make
+check_utilisation-strip_group``). The top stacks the same bands on it, and
+the die is 3,142.72 x 1,972.00 um with its core from (20.24, 10.88) to
+(3,122.48, 1,961.12) um. The channels between the partitions stay 20.24 um.
+
+.. list-table:: Stack of release 1.4, south to north
+   :header-rows: 1
+   :widths: 18 14 12 14 14
+
+   * - Band
+     - From y (um)
+     - Height (um)
+     - Release 1.0 from y (um)
+     - Release 1.0 height (um)
+   * - edge margin
+     - 0
+     - 10.88
+     - 0
+     - 10.88
+   * - south strip
+     - 10.88
+     - 21.76
+     - 10.88
+     - 21.76
+   * - partitions
+     - 32.64
+     - 718.08
+     - 32.64
+     - 674.56
+   * - south channel
+     - 750.72
+     - 103.36
+     - 707.20
+     - 84.32
+   * - set A row
+     - 854.08
+     - 416.54
+     - 791.52
+     - 416.54
+   * - middle band
+     - 1,270.62
+     - 211.78
+     - 1,208.06
+     - 198.18
+   * - set B row
+     - 1,482.40
+     - 416.54
+     - 1,406.24
+     - 416.54
+   * - north strip
+     - 1,898.94
+     - 62.18
+     - 1,822.78
+     - 62.18
+   * - edge margin
+     - 1,961.12
+     - 10.88
+     - 1,884.96
+     - 10.88
+
+Both SRAM rows again stand on the row nearest their nominal place whose top
+edge lies 0.5 to 1.5 um above a routing cell edge: set A's top edge lies
+1.02 um above one and set B's 1.44 um. For release 1.4's partition this gives
+a south channel of 103.36 um and a middle band of 211.78 um, both wider than
+release 1.0's. The stack rules live in ``flow/count_core/stack.tcl``, which
+the floorplan builds the die with and the pin stage reads.
+
+The top's pins move with their bands. The ring and scan ports keep their
+height above the partitions' north edge, since they feed the partitions'
+north pins, so they move up by 43.52 um. ``rst_n``, ``view_trig`` and the
+readout port keep their height above set A and move up by 62.56 um, and
+``clk`` stays in the middle of the middle band, at y 1,376.51 um. Every edge
+keeps its order, and the south edge is release 1.0's. The pin stage derives
+release 1.0's bands from its partition height with the same stack rules and
+stops if the result differs from release 1.0's table or from this floorplan.
+
 Macro placement
 ---------------
 
@@ -320,8 +402,9 @@ Pins
    * - ``count_core``
      - west
      - met3
-     - ``clk`` at y 1,307.15 um, ``rst_n`` and ``view_trig`` within the
-       middle band, the ring and scan ports within the south channel
+     - ``clk`` in the middle of the middle band (y 1,376.51 um in release
+       1.4), ``rst_n`` and ``view_trig`` within the middle band, the ring and
+       scan ports within the south channel
    * - ``count_core``
      - east
      - met3
@@ -330,11 +413,12 @@ Pins
 
 Release 1.0 left the top's ``rst_n``, ``view_trig``, ``rd_*``, ``ring_*`` and
 ``scan_*`` ports to the pin placer within these bands. Once the netlist
-changed, the placer moved 54 of them, so the pin stage now puts each of these
-ports at its release 1.0 position, read from a table written from that
-release's LEF. ``make lef_check`` compares both levels' LEFs with release
-1.0's tables (size, pin names, directions, layers, shapes and obstructions),
-and it passes on the 82.5 MHz layout.
+changed, the placer moved 54 of them, so up to release 1.3 the pin stage puts
+each of these ports at its release 1.0 position, read from a table written
+from that release's LEF. From release 1.4 it keeps each port's height within
+its band instead (see "The taller partition of release 1.4"). ``make
+lef_check`` holds both levels' LEFs to release 1.0's south edge and pin order
+and compares them in full with release 1.4's tables.
 
 Power grid
 ----------

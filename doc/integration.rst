@@ -3,7 +3,7 @@ Integration notes
 =================
 
 The counting core is handed over as one hard block, ``count_core``, of
-3,142.72 x 1,895.84 um. It holds the four ``strip_group`` partitions, the
+3,142.72 x 1,972.00 um (3,142.72 x 1,895.84 um up to release 1.3). It holds the four ``strip_group`` partitions, the
 eight SRAMs and the top's own logic, and it routes on met1 to met5. You place
 it with its south edge against the discriminator array, whose front-end
 latches drive the 1,536 ``disc_hit`` pins on that edge. The readout port on
@@ -29,6 +29,17 @@ Release 1.3 gates the clocks of the partitions' registers and cuts the
 core's power by about a fifth. It keeps the outline, the pins, the register
 ring, the scan chains' lengths and every port's behaviour of release 1.2, and
 both LEFs equal release 1.0's; its power, drop and clock arrivals follow.
+
+Release 1.4 gives the gated partition the height that 50% utilisation gives,
+so both outlines change: the partition is 760.38 x 718.08 um and the core
+3,142.72 x 1,972.00 um. This is an interface change against release 1.3. The
+1,536 ``disc_hit`` pins keep release 1.0's shapes and places on the south
+edge. Every other pin keeps its edge, layer, shape and its order along the
+edge, and moves up with the band it serves: the ring and scan pins by
+43.52 um, ``rst_n``, ``view_trig`` and the readout pins by 62.56 um, and
+``clk`` to the middle of the taller middle band. The ports, budgets, register
+ring and scan chains are those of release 1.3. A chip floorplan must take the
+new abstract.
 
 Speed grades
 ------------
@@ -134,29 +145,31 @@ and each partition serves 8 strips.
    * - west
      - met3
      - ``clk``
-     - y 1,307.30
+     - y 1,376.66 (1,307.30 up to release 1.3)
    * - west
      - met3
      - ``rst_n``, ``view_trig``
-     - y 1,209 to 1,211
+     - y 1,272 to 1,273 (1,209 to 1,211)
    * - west
      - met3
      - ``ring_clk``, ``ring_rst_n``, ``ring_sdi``, ``ring_shift``,
        ``ring_upd``, ``ring_sdo``
-     - y 707 to 746
+     - y 751 to 789 (707 to 746)
    * - west
      - met3
      - ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - y 719 to 791
+     - y 763 to 834 (719 to 791)
    * - east
      - met3
      - ``rd_data[31:0]``, ``rd_valid``, ``rd_last``, ``rd_ready``
-     - y 1,241 to 1,358
+     - y 1,304 to 1,420 (1,241 to 1,358)
 
-The LEF gives each pin's exact shape. Both grades keep the pins of release
-1.0, so a chip floorplan made with release 1.0's abstract still fits. ``make
-lef_check`` compares both levels' LEFs with release 1.0's in size, pins,
-directions, layers, shapes and obstructions.
+The LEF gives each pin's exact shape. Up to release 1.3 both grades keep the
+pins of release 1.0. ``make lef_check`` holds both levels' LEFs to what
+release 1.0 fixes, its south edge shapes and the order of the pins along every
+edge (and in the partition its width, the level boundary pairs and the north
+pins), and compares each with the committed table of release 1.4 in size,
+pins, directions, layers, shapes and obstructions.
 
 Keep-outs and routing layers
 ----------------------------
@@ -175,8 +188,9 @@ The supply pins ``VDD`` and ``VSS`` are the top's horizontal met5 straps,
 Connect the chip's core ring to both ends of every strap, on met5 at the
 west (x = 0) and east (x = 3,142.72 um) edges. The ``VDD`` straps are
 centred at y = 34.56 + 27.2 k um and the ``VSS`` straps at y = 20.96 +
-27.2 k um, for k from 0 to 68, so each net has 69 straps and the nets
-alternate every 13.6 um. The ``VDD`` strap at y = 15.30 um stops at the core
+27.2 k um, so the nets alternate every 13.6 um. In release 1.4, k runs from 0
+to 70 for ``VDD`` and from 0 to 71 for ``VSS`` (71 and 72 straps). Up to
+release 1.3 it runs from 0 to 68 for both (69 straps each). The ``VDD`` strap at y = 15.30 um stops at the core
 edges and needs no feed. No met4 strap reaches a die edge.
 
 The requirements allow a static IR drop of 3% per rail with each SRAM taken at
@@ -189,6 +203,32 @@ edge, and one strap end carries at most 4.2 mA.
 
 Sign-off runs the workload at the grade's ``clk`` period, so the power rises
 with the grade. The drop is judged against the same shares at both grades.
+
+.. list-table:: Power and static drop at the sign-off workload, typical corner, release 1.4 (run record 22)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 75 MHz
+     - 82.5 MHz
+   * - core (release 1.3)
+     - 135.04 mW (141.51 mW)
+     - 144.68 mW (151.81 mW)
+   * - a partition (release 1.3)
+     - 12.89 mW (14.58 mW)
+     - 14.04 mW (15.90 mW)
+   * - the eight SRAMs, each at 4 mW over its Liberty power
+     - 65.37 mW
+     - 68.70 mW
+   * - the top's grid, worst drop on ``VDD``, ``VSS``
+     - 0.289% (5.20 mV), 0.286%
+     - 0.309% (5.56 mV), 0.304%
+   * - a partition's grid, worst drop on ``VDD``, ``VSS``
+     - 0.011%, 0.009%
+     - 0.012%, 0.010%
+
+In release 1.4 each net carries about 75 mA at 75 MHz and 80 mA at
+82.5 MHz.
 
 .. list-table:: Power and static drop at the sign-off workload, typical corner, release 1.3 (run record 18)
    :header-rows: 1

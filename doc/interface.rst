@@ -262,6 +262,14 @@ cycle: every register holds in every cycle the value it held in release 1.2,
 which the formal check of the gates proves register by register, and the
 partition's pins and budgets are those of release 1.2.
 
+Release 1.4 changes no port, budget or cycle of either level, but it changes
+both outlines, which is an interface change against release 1.3. The partition
+is 760.38 x 718.08 um (760.38 x 674.56 um up to release 1.3) and the core
+3,142.72 x 1,972.00 um (3,142.72 x 1,895.84 um). The ``disc_hit`` pins keep
+release 1.0's shapes and places on the south edge, and every other pin keeps
+its edge, layer, shape and order but moves up with the band it serves. The
+integration notes give the new places.
+
 Transfers
 ---------
 

@@ -250,9 +250,52 @@ did not reach that figure. The record of each run gives the cause and fix.
      - 0
      - 0
      - 887 cells added, 4 removed, 2 resized, 0 moved; 141.51 / 151.81 mW
+   * - 26
+     - count_core ECO, work tree after 8932a86
+     - release 1.1 top against the partition of release 1.4, ECO to GDS;
+       stopped with four slew misses after six rounds
+     - +0.514
+     - 0
+     - +0.011
+     - 0
+     - 0
+     - 831 cells added, 4 removed, 3 resized, 0 moved
+   * - 27
+     - count_core ECO, 8984dd3
+     - ECO routed clean in six rounds; sign-off failed the clock-pin slew
+       (160.6 ps) and the RTL comparison (two ring bits' resets)
+     - +0.597
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 951 cells added, 4 removed, 4 resized, 0 moved
+   * - 28
+     - strip_group, 39dc717
+     - gated partition of release 1.4 in 260 rows, sign-off PASS at both
+       grades
+     - +0.840 (75 MHz), +0.049
+     - 0
+     - +0.117
+     - 0
+     - 0
+     - 264,359 um2, 49.89%; 12.89 / 14.04 mW
+   * - 29
+     - count_core ECO, 39dc717
+     - release 1.1 top and ECO on the partition of release 1.4, sign-off PASS
+       at both grades
+     - +1.964 (75 MHz), +0.752
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 865 cells added (863 by sign-off), 4 removed, 3 resized, 0 moved;
+       135.04 / 144.68 mW
 
 Runs 22 to 25 are release 1.3's (run record 18); run 23's figures come from
-work-tree runs of sign-off's slack and power checks only.
+work-tree runs of sign-off's slack and power checks only. Runs 26 to 29 are
+release 1.4's (run record 22); the slacks of runs 26 and 27 are the ECO
+stage's own, those of runs 28 and 29 sign-off's.
 
 Runs 18 to 21 are the saturated-increment ECO at 12.121 ns: run 18's slacks
 are the ECO's final report, those of runs 20 and 21 the ECO top's sign-off.
@@ -264,8 +307,8 @@ the partition's of run 16 are +0.171 ns and +0.131 ns. The overflow column
 counts what the router left after its passes.
 
 Pictures: count_core_final.png (``make image-count_core TOP_IMAGE_WIDTH=800``, for the
-README) and strip_group_final.png (``make image-strip_group``), both of the
-final databases of run 16.
+README) and strip_group_final.png (``make image-strip_group``), both of
+release 1.4's final databases (runs 28 and 29; see below).
 
 Records:
 
@@ -290,8 +333,11 @@ Records:
 - 19_release_1_3.rst: the release run of release 1.3 from a clean clone
 - 20_ci_release_1_3.rst: CI of release 1.3, the open row of its placement check, CI's time, and the release rerun
 - 21_area_by_class.rst: the partition's area by class, release 1.3 against release 1.2, at synthesis, placement and after repair, with the gate table
+- 22_partition_at_50_percent.rst: release 1.4, the gates' leaf buffers, the rows sized from the netlist, the top and the ECO on the taller partition, and the before-and-after tables
 
 Picture count_core_eco.png (``make image-count_core_eco``) marks the cells
-that the ECO of run 25 added (run 21's in release 1.2). strip_group_gates.png
-(``make image-strip_group``) marks the clock gates of run 24 and the flops on
-their outputs, and strip_group_final.png is run 24's final database.
+that the ECO of run 29 added. strip_group_gates.png (``make image-strip_group``)
+marks the clock gates of run 28 in red, their leaf and cluster buffers in
+green and the flops on their outputs in blue, and strip_group_final.png is
+run 28's final database. count_core_final.png is the release 1.1 top of run
+29's start.
