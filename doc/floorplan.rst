@@ -225,7 +225,11 @@ height above the partitions' north edge, since they feed the partitions'
 north pins, so they move up by 43.52 um. ``rst_n``, ``view_trig`` and the
 readout port keep their height above set A and move up by 62.56 um, and
 ``clk`` stays in the middle of the middle band, at y 1,376.51 um. Every edge
-keeps its order, and the south edge is release 1.0's. The pin stage derives
+keeps its order, and the south edge is release 1.0's. The core reset
+``rst_n`` enters beside ``view_trig`` in the middle band, where release 1.0
+had it, and the ring reset ``ring_rst_n`` with the ring in the south channel;
+moving ``rst_n`` into the channel would keep the west edge's order, but not
+its place in its band. The pin stage derives
 release 1.0's bands from its partition height with the same stack rules and
 stops if the result differs from release 1.0's table or from this floorplan.
 
@@ -490,6 +494,92 @@ Every bank has the same pipeline, so the latency from the event port to the
 counter write is 5 cycles for each bank without contention (the
 specification, section 'Increment pipeline'). The wire lengths change only the
 timing of each stage.
+
+Release 1.4's stack moves the SRAM rows up with the taller partitions, so
+its loops differ from release 1.0's below. Its layout (run record 22) gives
+these lengths and setup slacks at ss at 12.121 ns (runs/bank_table_82mhz.txt,
+``make bank-table``); every bank writes 5 cycles after the event port in the
+latency run of sign-off's bench check at both grades.
+
+.. list-table:: Routed wire into each stage of the loop, release 1.4 (um), and the stage's setup slack at 82.5 MHz (ns)
+   :header-rows: 1
+   :widths: 8 12 12 12 12 12 12 20
+
+   * - Bank
+     - Event
+     - Queue
+     - Request
+     - Read
+     - Write
+     - Loop
+     - Least slack (stage)
+   * - A0
+     - 1,781
+     - 2,093
+     - 1,200
+     - 76
+     - 1,729
+     - 6,879
+     - 2.481 (queue)
+   * - A1
+     - 1,634
+     - 909
+     - 254
+     - 86
+     - 1,481
+     - 4,363
+     - 2.807 (write)
+   * - A2
+     - 1,782
+     - 1,207
+     - 1,179
+     - 235
+     - 1,409
+     - 5,813
+     - 2.586 (write)
+   * - A3
+     - 1,184
+     - 1,680
+     - 2,128
+     - 231
+     - 1,310
+     - 6,533
+     - 2.286 (write)
+   * - B0
+     - 1,781
+     - 2,028
+     - 1,707
+     - 90
+     - 1,655
+     - 7,261
+     - 2.265 (queue)
+   * - B1
+     - 1,634
+     - 745
+     - 829
+     - 43
+     - 1,306
+     - 4,557
+     - 2.674 (write)
+   * - B2
+     - 1,782
+     - 1,022
+     - 1,457
+     - 219
+     - 1,297
+     - 5,778
+     - 2.583 (write)
+   * - B3
+     - 1,184
+     - 1,680
+     - 2,310
+     - 224
+     - 1,178
+     - 6,576
+     - 3.225 (write)
+
+The longest loop is B0's (7.3 mm), then A0's and B3's. The release 1.0
+tables below keep their figures.
 
 .. list-table:: Routed wire into each stage of the loop (um)
    :header-rows: 1

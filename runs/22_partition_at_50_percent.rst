@@ -148,7 +148,8 @@ Before and after
 
 Release 1.3 is the release run of dd1fe47 (records 18 to 20, and record 21
 for the areas); release 1.4 is this record's layout. Power is sign-off's at
-its workload, typical corner.
+its workload, typical corner. The top's arrivals come from the ECO top's
+final report (``reports/final_func_clock_arrivals.rpt``).
 
 .. list-table::
    :header-rows: 1
@@ -208,6 +209,12 @@ its workload, typical corner.
    * - partition clk flops routed, ss, 5% derates (final report)
      - 1.871 to 2.239 ns
      - 1.970 to 2.378 ns
+   * - top's own clk flops at ss, midway between early and late (spread)
+     - 4.896 to 5.422 ns (0.526 ns)
+     - 4.928 to 5.305 ns (0.377 ns)
+   * - partitions' clk pins at the top, ss
+     - 2.955 to 3.023 ns
+     - 2.849 to 2.876 ns
    * - flat clk insertion at ss, rising edge (spread)
      - 5.422 ns (0.612 ns)
      - 5.305 ns, from 4.755 ns (0.550 ns)

@@ -334,6 +334,7 @@ Records:
 - 20_ci_release_1_3.rst: CI of release 1.3, the open row of its placement check, CI's time, and the release rerun
 - 21_area_by_class.rst: the partition's area by class, release 1.3 against release 1.2, at synthesis, placement and after repair, with the gate table
 - 22_partition_at_50_percent.rst: release 1.4, the gates' leaf buffers, the rows sized from the netlist, the top and the ECO on the taller partition, and the before-and-after tables
+- 23_release_1_4.rst: the release run of release 1.4 from a clean clone
 
 Picture count_core_eco.png (``make image-count_core_eco``) marks the cells
 that the ECO of run 29 added. strip_group_gates.png (``make image-strip_group``)
