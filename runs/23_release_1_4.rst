@@ -49,6 +49,18 @@ partition and the ECO's top under both grades with the lock and the power
 goals, the own checks passing in the same run with the utilisation at 49.89%
 after repair, and no project row in the pending list.
 
+CI
+--
+
+``.ci/run`` in a clean clone of commit be1269c, with an empty HOME, alone on
+8 of the machine's cores (``taskset -c 0-7``), after the release run: all 16
+checks passed, none open, in 1,215 s (20.3 minutes, 128.7 minutes of CPU).
+The partition's function checks took 847 s and the top's 1,213 s; the flow's
+checks (placement, its floorplan and utilisation checks, equivalence, the
+gate proof and its faulty enables, the valid-reset bench and the early
+checks) ran in the top's mutant tail and ended before it. The commits after
+be1269c change records and documents only.
+
 Not checked
 -----------
 
