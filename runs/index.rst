@@ -251,7 +251,7 @@ did not reach that figure. The record of each run gives the cause and fix.
      - 0
      - 887 cells added, 4 removed, 2 resized, 0 moved; 141.51 / 151.81 mW
    * - 26
-     - count_core ECO, work tree after 8932a86
+     - count_core ECO, work tree after 204382a
      - release 1.1 top against the partition of release 1.4, ECO to GDS;
        stopped with four slew misses after six rounds
      - +0.514
