@@ -92,8 +92,8 @@ help:
 	@echo "make equiv_routed-strip_group  the same for the routed netlist"
 	@echo "make scan_shift-LEVEL    shift a pattern through every scan chain of the routed netlist"
 	@echo "make xcheck              four-state simulation of the top's RTL, no unknown control output after reset"
-	@echo "make lef_check           the partition's and the top's LEF: what release 1.0 fixes, and release 1.4's tables"
-	@echo "make lef_tables          write release 1.4's LEF tables from the final layouts"
+	@echo "make lef_check           the partition's and the top's LEF: what release 1.0 fixes, and their releases' tables"
+	@echo "make lef_table-LEVEL     write the LEF table of the level's release from its final layout"
 	@echo "make lef_check_fault     the LEF check on a copy with one south pin moved, which must fail"
 	@echo "make gate_proof-strip_group  prove each clock gate's group equal to release 1.2's ungated partition"
 	@echo "make gate_fault-strip_group  the same proof on enables that leave out one input, which must fail"
@@ -146,8 +146,9 @@ SG := $(BUILD)/strip_group
 export SG_DIR := $(SG)
 export SG_NETLIST := $(SYNTH_NETLIST_strip_group)
 export SG_SDC := $(SDC_strip_group_flow)
-FLOORPLAN_SCRIPTS := flow/strip_group/floorplan.tcl flow/strip_group/pdn.tcl flow/common/scan_swap.tcl
-PLACE_SCRIPTS := flow/strip_group/place.tcl flow/common/scan_stitch.tcl flow/common/clock_trace.tcl
+SPARE_SCRIPTS := flow/common/spare_cells.tcl flow/strip_group/spares.tcl
+FLOORPLAN_SCRIPTS := flow/strip_group/floorplan.tcl flow/strip_group/pdn.tcl flow/common/scan_swap.tcl $(SPARE_SCRIPTS)
+PLACE_SCRIPTS := flow/strip_group/place.tcl flow/common/scan_stitch.tcl flow/common/clock_trace.tcl $(SPARE_SCRIPTS)
 
 .PHONY: floorplan-strip_group place-strip_group check-strip_group
 floorplan-strip_group: $(SG)/floorplan.odb
@@ -310,6 +311,10 @@ $(CHECKS)/strip_group/placed.v: $(CHECKS)/strip_group/placed.inputs
 
 # Equivalence of a partition netlist with the RTL, with scan_en held at 0 and
 # the scan outputs, which the RTL ties low, left out of both
+# The proof pairs registers one to one and drops the spare flops, which nothing
+# reads, so the netlist's unpaired registers are then held to the spare list.
+# The checker's own declaration of unread spares asks for a reset on every
+# register, which 4,707 of the partition's 6,072 do not have.
 # $(call equivalence_rules,NAME,NETLIST,EXTRA_JOB_LINES)
 EQUIV_NETLIST_strip_group ?= $(CHECKS)/strip_group/placed.v
 EQUIV_ROUTED_NETLIST_strip_group ?= $(SG)/final.v
@@ -332,9 +337,10 @@ $(1)_steps-strip_group: $(CHECKS)/$(1)_strip_group/in/reference.v $(CHECKS)/$(1)
 	@echo "$(1)-strip_group: proving $(2) equal to the RTL, scan_en held at 0"
 	@$$(call equivalence_job,$(CHECKS)/$(1)_strip_group/job.yaml,strip_group,clk ring_clk,scan_en: 0,$(3))
 	$$(call equivalence,$(CHECKS)/$(1)_strip_group) 2>&1 | tee $(abspath $(CHECKS)/$(1)_strip_group/equivalence.log)
+	tclsh scripts/equiv_spares.tcl $(CHECKS)/$(1)_strip_group/report.json $(SG)/spares.tsv
 endef
 # The clock tree builder copies clock gates, so the routed netlist's registers
-# may take copies of a gate
+# may take copies of a gate.
 $(eval $(call equivalence_rules,equiv,$(EQUIV_NETLIST_strip_group)))
 $(eval $(call equivalence_rules,equiv_routed,$(EQUIV_ROUTED_NETLIST_strip_group),"cloned_gates: allow"))
 
@@ -419,6 +425,7 @@ FORCE:
 -include scripts/lef_check.mk
 -include scripts/gate_proof.mk
 -include scripts/valid_reset.mk
+-include scripts/eco_fault.mk
 
 # Flat timing of both levels, each mode at ss and ff, with the clock caps
 FLAT ?= $(BUILD)/flat
@@ -536,6 +543,9 @@ $(SDC_CHECK)/compare_%.rpt: FORCE $(HANDOFF_SDC_DIR)/count_core_%.sdc $(TOP_VIEW
 	  $(call layout,flow/common/handoff_sdc.tcl,$(@D)/handoff_$*.log)
 	python3 scripts/compare_slack.py --tolerance $(SDC_TOLERANCE) $(@D)/working_$*.tsv $(@D)/handoff_$*.tsv | tee $@
 
+# Spare checks and the spare lists handed over
+-include scripts/spare_check.mk
+
 # Collect the files, check the constraints and write the manifest
 # Files that an earlier hand-off left and that are no longer handed over are
 # removed, so that the folder holds exactly what the manifest lists.
@@ -585,7 +595,16 @@ gate-strip_group: $(SG)/placed.odb flow/common/place_gate.tcl
 
 # Partition layout picture
 .PHONY: image-strip_group
-image-strip_group: $(SG)/strip_group_final.png $(SG)/strip_group_gates.png
+image-strip_group: $(SG)/strip_group_final.png $(SG)/strip_group_gates.png $(SG)/strip_group_spares.png
+
+# The spare groups in red
+$(SG)/reports/spare_boxes.txt: $(SG)/final.odb $(SG)/spares.tsv flow/common/spare_boxes.tcl flow/common/spare_cells.tcl
+	SPARE_DB=$(SG)/final.odb SPARE_LIST=$(SG)/spares.tsv SPARE_BOXES=$@ \
+	  $(call layout,flow/common/spare_boxes.tcl,$(SG)/logs/spare_boxes.log)
+
+$(SG)/strip_group_spares.png: $(SG)/final.gds $(SG)/reports/spare_boxes.txt flow/common/image_marks.py
+	klayout -zz -r flow/common/image_marks.py -rd gds=$(SG)/final.gds -rd cells=$(SG)/reports/spare_boxes.txt \
+	  -rd out=$@ -rd width=900
 
 # The clock gates in red and the flops on their outputs in blue
 $(SG)/reports/gate_cells.txt: $(SG)/final.odb flow/strip_group/gate_cells.tcl

@@ -7,11 +7,13 @@ set block [ord::get_db_block]
 # Find the clock port behind a clock pin, through clock gates and buffers
 source [file join [file dirname [info script]] clock_trace.tcl]
 
-# Sort the scan flops into chains
+# Sort the scan flops into chains, leaving out the listed spares
+source [file join [file dirname [info script]] spare_cells.tcl]
+set spares [spare_read_list [file join $level_dir spares.tsv]]
 set chains [dict create]
 set domain [dict create]
 foreach inst [$block getInsts] {
-    if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
+    if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]] || [spare_listed $spares $inst]} {
         continue
     }
     set clock [lindex [clock_trace [$inst findITerm CLK]] 0]

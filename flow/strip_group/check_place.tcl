@@ -229,10 +229,18 @@ if {[dict size $taps] == 0 || $far_rows > 0} {
 }
 
 # Scan: no plain flop left, every scan flop enabled from scan_en
+# The listed spares are left out: their scan pins stay on their tie cells.
+source [file join [file dirname [info script]] .. common spare_cells.tcl]
+set spares [spare_read_list [file join $level_dir spares.tsv]]
 set plain {}
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
+    if {[spare_listed $spares $inst]} {
+        incr spare_flops [[$inst getMaster] isSequential]
+        continue
+    }
     if {[regexp {^sky130_fd_sc_hd__(df|edf|dl[xr])} $name]} {
         lappend plain [$inst getName]
     }
@@ -243,7 +251,7 @@ foreach inst [$block getInsts] {
 if {[llength $plain] > 0 || [llength $scan_flops] == 0} {
     miss "[llength $plain] flops or latches without scan: [lrange $plain 0 9]"
 } else {
-    pass "[llength $scan_flops] flops, every one a scan flop"
+    pass "[llength $scan_flops] flops, every one a scan flop, and $spare_flops spare flops left out"
 }
 
 # Trace a net back through buffers and inverters to the pin or port that

@@ -39,9 +39,18 @@ foreach class $classes {
     set sum($class) 0.0
 }
 set unknown 0
+
+# Leave out the listed spares, whose clock pins stay on their tie cells
+source [file join [file dirname [info script]] .. common spare_cells.tcl]
+set spares [spare_read_list [file join $level_dir spares.tsv]]
+set spare_flops 0
 foreach instance [$block getInsts] {
     set master [$instance getMaster]
     if {![$master isSequential] || [string match *sdlclkp* [$master getName]]} {
+        continue
+    }
+    if {[spare_listed $spares $instance]} {
+        incr spare_flops
         continue
     }
     set clock_pin [$instance findITerm CLK]
@@ -87,6 +96,7 @@ lappend lines [format "%-8s %6d %9.3f %9.3f %9s %8.3f" all [expr {$count(free) +
 lappend lines [format "against release 1.3: latest %+.3f ns, spread %+.3f ns" \
     [expr {$last - $release_latest}] [expr {$spread - $release_spread}]]
 lappend lines [format "limits: latest %.3f ns, spread %.3f ns" $insertion_limit $spread_limit]
+lappend lines "spare flops left out, clock pins tied: $spare_flops"
 
 set failures {}
 # Report each gate group's cells, loads and delays

@@ -42,7 +42,13 @@ puts [format "floorplan: %d cells, %.0f um2, %d flops, scan adds %.0f um2 (%.1f%
 # utilisation check holds, and one row moves it by about 0.2 points.
 set growth 0.124
 set target_utilisation 0.4985
-set repaired_area [expr {$scan_area * (1 + $growth)}]
+
+# Add the spare groups, which neither the tree nor repair touch
+source [file join [file dirname [info script]] .. common spare_cells.tcl]
+source [file join [file dirname [info script]] spares.tcl]
+set spare_area [expr {$spare_columns * $spare_rows * [spare_group_area]}]
+puts [format "floorplan: %d spare groups of %.1f um2, %.0f um2" [expr {$spare_columns * $spare_rows}] [spare_group_area] $spare_area]
+set repaired_area [expr {$scan_area * (1 + $growth) + $spare_area}]
 
 # Fix the width, so that the partition grows in height only
 # The SRAM row is four 683.1 um macros, two 60 um channels and the 250 um spine.

@@ -29,6 +29,18 @@ global_placement -timing_driven -routability_driven -density $density
 # Stitch the scan chains by location
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 
+# Make the spare groups where the logic lies, for the legaliser to place with it
+source [file join [file dirname [info script]] .. common spare_cells.tcl]
+source [file join [file dirname [info script]] spares.tcl]
+set spare_rows_written {}
+foreach point [spare_points] {
+    lassign $point group x y unit
+    puts [format "placement: spare group %s at (%.1f %.1f) um by the %s" $group $x $y $unit]
+    lappend spare_rows_written {*}[spare_make_group $group $x $y]
+}
+global_connect
+spare_write_list [file join $level_dir spares.tsv] $spare_rows_written
+
 # Repair slew, capacitance and fanout, and buffer scan_en and the resets as trees
 estimate_parasitics -placement
 repair_design
