@@ -7,7 +7,7 @@ foreach library $::env(TOP_LIBS) {
 foreach library $::env(TOP_LIBS_FAST) {
   read_liberty -corner ff $library
 }
-read_db $::env(TOP_DIR)/scan.odb
+read_db $::env(TOP_DIR)/spares.odb
 read_sdc -mode flow $::env(TOP_SDC)
 source $::env(SETRC)
 set_routing_layers -signal met1-met5 -clock met3-met5

@@ -89,15 +89,17 @@ $(TOP_BUILD)/$(3).inputs: FORCE $(TOP_BUILD)/$(2).odb
 $(TOP_BUILD)/$(3).odb: $(TOP_BUILD)/$(3).inputs
 	$$(call layout,$(TOP_FLOW)/$(1).tcl,$(TOP_BUILD)/logs/$(1).log)
 endef
-$(eval $(call top_stage,scan,placed,scan,))
-$(eval $(call top_stage,clock,scan,clock,$(TOP_FLOW)/clock_report.tcl))
+$(eval $(call top_stage,scan,placed,scan,flow/common/spare_cells.tcl))
+$(eval $(call top_stage,spares,scan,spares,flow/common/spare_cells.tcl))
+$(eval $(call top_stage,clock,spares,clock,$(TOP_FLOW)/clock_report.tcl))
 $(eval $(call top_stage,global_route,clock,global_route,))
 $(eval $(call top_stage,route,global_route,routed,))
 $(eval $(call top_stage,fill,routed,final,))
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.odb
 
-.PHONY: scan-count_core clock-count_core global_route-count_core route-count_core fill-count_core
+.PHONY: scan-count_core spares-count_core clock-count_core global_route-count_core route-count_core fill-count_core
 scan-count_core: $(TOP_BUILD)/scan.odb
+spares-count_core: $(TOP_BUILD)/spares.odb
 clock-count_core: $(TOP_BUILD)/clock.odb
 global_route-count_core: $(TOP_BUILD)/global_route.odb
 route-count_core: $(TOP_BUILD)/routed.odb

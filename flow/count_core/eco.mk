@@ -40,7 +40,8 @@ $(ECO_SYNTH): $(ECO_BUILD)/synth.inputs
 
 # ECO stages on the routed top, each saved: the plan of edits, the netlist
 # edits, placement with clocks and scan, then repair, routes and fill
-ECO_ENV = ECO_DIR=$(ECO_TOP) ECO_START=$(ECO_START) ECO_PLAN=$(ECO_TOP)/plan.tcl ECO_SDC=$(SDC_count_core_func) TOP_DIR=$(ECO_TOP)
+ECO_ENV = ECO_DIR=$(ECO_TOP) ECO_START=$(ECO_START) ECO_PLAN=$(ECO_TOP)/plan.tcl ECO_SDC=$(SDC_count_core_func) TOP_DIR=$(ECO_TOP) \
+    ECO_SPARES=$(TOP_BUILD)/spares.tsv
 
 $(ECO_TOP)/plan.inputs: FORCE $(ECO_START_NETLIST) $(ECO_SYNTH)
 	$(call stamp,$(ECO_START_NETLIST) $(ECO_SYNTH) $(LIB_SLOW) $(TOP_FLOW)/eco_plan.py,$(cone_proof) $(cone_proof_constant))
@@ -59,7 +60,8 @@ $(ECO_TOP)/eco_netlist.odb: $(ECO_TOP)/eco_netlist.inputs
 	$(ECO_ENV) $(call layout,$(TOP_FLOW)/eco_netlist.tcl,$(ECO_TOP)/logs/eco_netlist.log)
 
 $(ECO_TOP)/eco_placed.inputs: FORCE $(ECO_TOP)/eco_netlist.odb
-	$(call stamp,$(ECO_TOP)/eco_netlist.odb $(TOP_FLOW)/eco_place.tcl flow/common/clock_trace.tcl $(TOP_LIBS),$(call layout,,))
+	$(call stamp,$(ECO_TOP)/eco_netlist.odb $(TOP_FLOW)/eco_place.tcl flow/common/clock_trace.tcl flow/common/spare_cells.tcl \
+	    $(TOP_BUILD)/spares.tsv $(TOP_LIBS),$(call layout,,))
 
 $(ECO_TOP)/eco_placed.odb: $(ECO_TOP)/eco_placed.inputs
 	$(ECO_ENV) $(call layout,$(TOP_FLOW)/eco_place.tcl,$(ECO_TOP)/logs/eco_place.log)

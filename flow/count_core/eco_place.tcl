@@ -100,10 +100,18 @@ proc clock_origin {iterm} {
   return $port
 }
 
-# List the start's scan flops by their clock
+# List the start's scan flops by their clock, leaving out the listed spares,
+# whose tied clock and scan pins a new flop must not take
+source [file join [file dirname [info script]] .. common spare_cells.tcl]
+set spares [spare_read_list $::env(ECO_SPARES)]
+if {[dict size $spares] == 0} {
+  puts stderr "eco place: no spare list at $::env(ECO_SPARES)"
+  exit 1
+}
 set flops_by_origin [dict create]
 foreach inst [$block getInsts] {
-  if {[dict exists $new_names [$inst getName]] || ![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
+  if {[dict exists $new_names [$inst getName]] || ![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]
+      || [spare_listed $spares $inst]} {
     continue
   }
   dict lappend flops_by_origin [clock_origin [$inst findITerm CLK]] $inst

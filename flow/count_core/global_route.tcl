@@ -62,12 +62,17 @@ report_checks -path_delay min -scene ff -format slack_only -digits 3
 report_checks -path_delay min -scene shift_ff -format slack_only -digits 3
 
 # Repair on the routed wires, then route the changed nets again
+# Setup is aimed 0.3 ns beyond the limit: on the bank's write data path the
+# extracted detailed routes read up to 0.5 ns slower than the global routes
+# (bank a1's din0, +0.495 ns here and -0.002 ns after routing, in the first
+# build on the partition with spare cells).
 # Slews keep 40% of their limit in hand for the antenna diodes added below and
 # the detailed routes. With 20% an SRAM address pin reached its 0.5 ns limit
 # at ss after routing.
 global_route -start_incremental
 repair_design -slew_margin 40
-repair_timing -setup
+set setup_margin 0.3
+repair_timing -setup -setup_margin $setup_margin
 set hold_margin 0.15
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -94,11 +94,13 @@ foreach inst $partitions {
 }
 puts "scan: $chain_count chains, top clk chains $core_chains, ring chain $ring_chain"
 
-# Sort the scan flops by clock
+# Sort the scan flops by clock, leaving out the listed spares
+source [file join [file dirname [info script]] .. common spare_cells.tcl]
+set spares [spare_read_list $::env(TOP_DIR)/spares.tsv]
 set flops_of_clock [dict create]
 set domain [dict create]
 foreach inst [$block getInsts] {
-  if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
+  if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]] || [spare_listed $spares $inst]} {
     continue
   }
   set clock [clock_port [$inst findITerm CLK]]
