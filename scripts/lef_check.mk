@@ -6,16 +6,20 @@
 # its boundary pairs and its north pins. Release 1.0's tables were written from
 # its clean build (commit 5e0a517) and stay as they are. Each LEF is also
 # compared in full (size, pins, shapes and obstructions) with the table of the
-# current release, which `make lef_tables` writes from the final layouts. Until
-# that table exists, its comparison fails.
+# release that last changed it, which `make lef_table-LEVEL` writes from the
+# final layout. Until that table exists, its comparison fails. Release 1.5
+# changes the partition's outline and keeps release 1.4's top.
 LEF_KEPT_strip_group := tests/cases/release_1.0_strip_group_lef.tsv
 LEF_KEPT_count_core := tests/cases/release_1.0_count_core_lef.tsv
-LEF_RELEASE ?= 1.4
-LEF_TABLE_strip_group ?= tests/cases/release_$(LEF_RELEASE)_strip_group_lef.tsv
-LEF_TABLE_count_core ?= tests/cases/release_$(LEF_RELEASE)_count_core_lef.tsv
+LEF_RELEASE_strip_group ?= 1.5
+LEF_RELEASE_count_core ?= 1.4
+LEF_TABLE_strip_group ?= tests/cases/release_$(LEF_RELEASE_strip_group)_strip_group_lef.tsv
+LEF_TABLE_count_core ?= tests/cases/release_$(LEF_RELEASE_count_core)_count_core_lef.tsv
 TOP_LEF := $(HANDOFF_VIEWS)/count_core.lef
+LEF_strip_group := $(PARTITION_LEF)
+LEF_count_core := $(TOP_LEF)
 
-.PHONY: lef_check lef_tables lef_check_fault
+.PHONY: lef_check lef_table-strip_group lef_table-count_core lef_check_fault
 lef_check: $(PARTITION_LEF) $(TOP_LEF)
 	@status=0; \
 	python3 scripts/lef_check.py kept --partition $(PARTITION_LEF) $(LEF_KEPT_strip_group) || status=1; \
@@ -24,12 +28,11 @@ lef_check: $(PARTITION_LEF) $(TOP_LEF)
 	python3 scripts/lef_check.py compare $(TOP_LEF) $(LEF_TABLE_count_core) || status=1; \
 	exit $$status
 
-# Tables of the current release from the final layouts, named by the commit
-# they were built from
-lef_tables: $(PARTITION_LEF) $(TOP_LEF)
-	@origin="release $(LEF_RELEASE), commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes'), make lef_tables"; \
-	python3 scripts/lef_check.py write $(PARTITION_LEF) $(LEF_TABLE_strip_group) --note "$(PARTITION_LEF) of $$origin" && \
-	python3 scripts/lef_check.py write $(TOP_LEF) $(LEF_TABLE_count_core) --note "$(TOP_LEF) of $$origin"
+# Table of a level's release from its final layout, named by the commit it was
+# built from
+lef_table-strip_group lef_table-count_core: lef_table-%: $(PARTITION_LEF) $(TOP_LEF)
+	@origin="release $(LEF_RELEASE_$*), commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes'), make $@"; \
+	python3 scripts/lef_check.py write $(LEF_$*) $(LEF_TABLE_$*) --note "$(LEF_$*) of $$origin"
 
 # Failing case: a copy of the partition's LEF with one disc_hit pin moved east
 # by one met2 track must fail the check on that pin alone

@@ -285,7 +285,7 @@ try:
         sys.exit(0)
     reference = read_table(arguments.table)
 except FileNotFoundError as problem:
-    hint = ", which make lef_tables writes from the final layouts" if problem.filename == arguments.table else ""
+    hint = ", which make lef_table-LEVEL writes from the final layout" if problem.filename == arguments.table else ""
     print(f"lef_check: FAIL no such file: {problem.filename}{hint}")
     sys.exit(1)
 except (OSError, ValueError, IndexError) as problem:

@@ -10,8 +10,8 @@ gds = "build/count_core_eco/final.gds"
 [frozen]
 start = "build/count_core/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_09210_", "_10308_", "rebuffer1721", "rebuffer1722"]
-reason = "the ECO adds the saturated-increment logic and its buffers and moves no start cell; on the release 1.1 top rebuilt against the partition views of release 1.4 it removes _10308_ (a221o_1), the select of u_ring_node.shift_register[31] that took ring_sdi, which now comes from shift_register[32], and _09210_ (nor2b_1), rebuffer1721 and rebuffer1722 (clkinv_4), which fed only that select"
+except = ["_10396_", "_10397_"]
+reason = "the ECO adds the saturated-increment logic, its buffers and leaf buffers, moves no start cell and keeps every spare; on the release 1.1 top rebuilt with the spare groups of release 1.5 it removes _10397_ (a221o_1), the next-state select of u_ring_node.shift_register[31] that took ring_sdi, which now comes from shift_register[32], and _10396_ (and2_0), the hold term that fed only that select"
 
 # Cells added: within twice the estimate of 600 (the specification, functional ECO)
 [[goal]]

@@ -48,7 +48,7 @@ $(TOP_BUILD)/pins.odb: $(TOP_BUILD)/pins.inputs
 
 # Power grid
 $(TOP_BUILD)/power.inputs: FORCE $(TOP_BUILD)/pins.odb
-	$(call stamp,$(TOP_BUILD)/pins.odb $(TOP_FLOW)/power.tcl,$(call layout,$(TOP_FLOW)/power.tcl,))
+	$(call stamp,$(TOP_BUILD)/pins.odb $(TOP_FLOW)/power.tcl $(TOP_FLOW)/stack.tcl,$(call layout,$(TOP_FLOW)/power.tcl,))
 
 $(TOP_BUILD)/power.odb: $(TOP_BUILD)/power.inputs
 	$(call layout,$(TOP_FLOW)/power.tcl,$(TOP_BUILD)/logs/power.log)

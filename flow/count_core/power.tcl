@@ -30,23 +30,19 @@ foreach name [dict get $partition_supplies GROUND] {
 global_connect
 puts "Partition supplies: [dict get $partition_supplies POWER] [dict get $partition_supplies GROUND]"
 
-# Find the south strip under the partitions
-set core [$block getCoreArea]
-set partition_bottom [$core yMax]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "strip_group"} {
-    set partition_bottom [expr {min($partition_bottom, [[$inst getBBox] yMin])}]
-  }
-}
-set south_strip [expr {($partition_bottom - [$core yMin]) / double($dbu)}]
+# Find the south strip of the stack rules
+# The first met5 strap runs along the middle of the strip's eight rows, also
+# where a taller partition has taken two of them, so that the straps, which
+# are the top's supply pins, stay where release 1.4 has them.
+source [file join [file dirname [info script]] stack.tcl]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set south_strip [expr {ceil([dict get $stack_bands south_strip] / $row_height - 1e-6) * $row_height}]
 
 # Strap pitches: 30 met4 tracks, 8 met5 tracks
 set met4_pitch [expr {30 * [[$tech findLayer met4] getPitch] / double($dbu)}]
 set met5_pitch [expr {8 * [[$tech findLayer met5] getPitch] / double($dbu)}]
 
-# Core grid: rails, met4 outside the blocks, met5 over the whole die.
-# The first met5 strap runs along the middle of the south strip, which holds
-# the only rows under the partitions.
+# Core grid: rails, met4 outside the blocks, met5 over the whole die
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
