@@ -564,7 +564,70 @@ diff -ruN a/tb/count_core_tb.sv b/tb/count_core_tb.sv
        status_seen = seen;
        check("ring status read", bits_after - bits_before >= RING_BITS && failed_after == failed_before,
              $sformatf("%s: %0d bits compared, %0d mismatches", label, bits_after - bits_before, failed_after - failed_before));
-@@ -2582,6 +2590,373 @@
+@@ -1601,7 +1609,9 @@
+     // Counter saturation on hot channels, with ring resets during the long view
+     task test_saturation();
+       localparam int TRIALS = 10;
+-      localparam int HOT_SAMPLES = 65560;
++      // Each hot word loses every sample past 65535, so 32769 more samples take the two words
++      // together past the saturated-increment field's limit
++      localparam int HOT_SAMPLES = COUNT_MAX + (COUNT_MAX + 1) / 2 + 1;
+       config_word_t image [2][PARTITIONS];
+       int slots [$];
+       int hot_clean;
+@@ -1612,8 +1622,10 @@
+       real offset [TRIALS];
+   
+       int h0;
++      int hot_samples;
++      int hot_lost;
+       int readout_number;
+-      watchdog_ns = 2.0 * clk_half * 110000.0;
++      watchdog_ns = 2.0 * clk_half * 150000.0;
+       require("readout words");
+       require("readout start edge");
+       require("directed expectations");
+@@ -1621,6 +1633,7 @@
+       require("ring status read");
+       require("ring reset during a transfer");
+       require("ring access after ring_rst_n");
++      require("saturated field");
+       hot_clean = place(0, 1, 3);
+       hot_merged = place(1, 6, 8);
+       hot_neighbour = place(1, 6, 9);
+@@ -1662,6 +1675,7 @@
+               $display("[edge %0d] hot channels: %0d samples driven", current_edge, n - h0 + 1);
+             n++;
+           end
++          hot_samples = n - h0;
+           hot_done = 1;
+         end
+       join_none
+@@ -1765,6 +1779,14 @@
+       expect_word(readout_number, hot_merged, 2, 0, 65535, "merged counter saturated");
+       check("directed expectations", channel_total(readout_number, hot_neighbour) == 0, "neighbour of the hot channel counted");
+ 
++      // Saturated-increment field at its limit
++      hot_lost = 2 * (hot_samples - COUNT_MAX);
++      $display("[edge %0d] hot channels: %0d samples each, %0d increments lost in all", current_edge, hot_samples,
++               hot_lost);
++      check("saturated field", hot_lost > COUNT_MAX,
++            $sformatf("%0d increments lost, not enough to reach the limit", hot_lost));
++      check_saturated_field("view past the field's limit", COUNT_MAX);
++
+       // Which image each ring reset left in the core
+       for (int i = 0; i < TRIALS; i++)
+         for (int p = 2; p < PARTITIONS; p++) begin
+@@ -1802,6 +1824,8 @@
+         end_view(readout_number);
+         expect_word(readout_number, hot_clean, 1, 20, 0, "increments after the saturated readout");
+         expect_word(readout_number, hot_merged, 2, 0, 20, "increments after the saturated readout");
++        if (v == 0)
++          check_saturated_field("view without loss after the field's limit", 0);
+       end
+       ring_read_status("after the saturation view");
+     endtask
+@@ -2582,6 +2606,382 @@
        ring_read_status("in shift mode");
      endtask
  
@@ -791,23 +854,70 @@ diff -ruN a/tb/count_core_tb.sv b/tb/count_core_tb.sv
 +      wait_clear();
 +    endtask
 +
-+    // Saturated-increment field over a sequence of views
-+    task test_saturated_field();
++    // Four lanes reaching 65535 at one edge in the drain of a trigger at t, with the new
++    // set counting. Sample n reaches the crossbar at n+8 and is written at n+12, so the old
++    // set takes samples up to t-7, each word reaches 65535 at t+3, loses t+4 and t+5, and
++    // the set is released at t+6. The preload leaves out every third sample, which halves
++    // the SRAM model's messages for a word read and written at one edge and keeps the log
++    // of this run under the bench's limit.
++    task four_lanes_in_drain(int set, int new_set, bit figure);
 +      localparam int LANE_CONSECUTIVE = 30;
 +      localparam int LANE_PRELOAD = COUNT_MAX + 2 - LANE_CONSECUTIVE;
++      int first = current_edge + 4;
++      int consecutive = first + 3 * ((LANE_PRELOAD - 1) / 2) + (LANE_PRELOAD - 1) % 2 + 2;
++      int t = consecutive + LANE_CONSECUTIVE + 6;
++      int lanes_readout;
++      string label = $sformatf("four lanes of set %s in the drain", set_name(set));
++      $display("[edge %0d] four lanes of set %s from edge %0d: %0d increments each on two samples of three, then %0d consecutive up to the trigger at edge %0d",
++               current_edge, set_name(set), first, LANE_PRELOAD, LANE_CONSECUTIVE, t);
++      schedule_trigger(t);
++      for (int n = first; n <= t - 7 + new_set; n++) begin
++        wait_until_edge(n - 2);
++        if (n >= consecutive || (n < consecutive - 1 && (n - first) % 3 != 2))
++          for (int lane = 0; lane < LANES; lane++)
++            add_lane_hit(n, lane);
++        if ((n - first) % 16384 == 16383)
++          $display("[edge %0d] four lanes: %0d samples driven", current_edge, n - first + 1);
++      end
++
++      // Check the old set in the background, once the last check has ended
++      // The read's update sends the same words, so the next view's traffic runs through it.
++      while (!status_done)
++        @(cycle_done);
++      lanes_readout = readout_sequence;
++      allow_unsettled = 1;
++      status_done = 0;
++      fork
++        begin
++          wait_readout(lanes_readout);
++          check("saturated field", observed.exists(lanes_readout) && observed[lanes_readout].tag == set,
++                $sformatf("%s: the readout is not of set %s", label, set_name(set)));
++          for (int lane = 0; lane < LANES; lane++)
++            expect_lane(lanes_readout, lane, COUNT_MAX, $sformatf("%s, saturated at one edge", label));
++          check("saturated field", observed.exists(lanes_readout) &&
++                observed[lanes_readout].first_edge == t + 6 + READOUT_FIRST_WORD,
++                $sformatf("%s: first word at edge %0d, expected %0d for the release at edge %0d", label,
++                          observed.exists(lanes_readout) ? observed[lanes_readout].first_edge : -1,
++                          t + 6 + READOUT_FIRST_WORD, t + 6));
++          check_saturated_field(label, 2 * LANES);
++          if (figure)
++            $display("FIGURE saturated_increments %0d", status_seen[SATURATED_FIELD]);
++          status_done = 1;
++        end
++      join_none
++    endtask
++
++    // Saturated-increment field over a sequence of views
++    task test_saturated_field();
 +      localparam int NEW_SET = 10;
 +      localparam int FORWARD_LOST = 20;
 +      localparam int SMALL_VIEW = 5;
-+      localparam int CORE_RESET_LOST = 4;
 +      localparam int BOTH_RESETS_LOST = 7;
 +      config_word_t words [PARTITIONS];
 +      int x_channel = place(0, 4, 2);
-+      int lanes_readout;
 +      int views_readout;
 +      int readout_number;
 +      int first;
-+      int consecutive;
-+      int t;
 +      int n;
 +      int x_count;
 +      int y_count;
@@ -821,47 +931,12 @@ diff -ruN a/tb/count_core_tb.sv b/tb/count_core_tb.sv
 +      require("configuration at the ring length");
 +      require("saturated field");
 +      require("saturated field after resets");
++      status_done = 1;
 +      power_up(250.0);
 +      field_ring_length(words);
 +
-+      // Four lanes reaching 65535 at one edge in the drain of a trigger at t, with the new
-+      // set counting. Sample n reaches the crossbar at n+8 and is written at n+12, so the old
-+      // set takes samples up to t-7, each word reaches 65535 at t+3, loses t+4 and t+5, and
-+      // the set is released at t+6. The preload leaves out every third sample, which halves
-+      // the SRAM model's messages for a word read and written at one edge and keeps the log
-+      // of this run under the bench's limit.
-+      first = current_edge + 4;
-+      consecutive = first + 3 * ((LANE_PRELOAD - 1) / 2) + (LANE_PRELOAD - 1) % 2 + 2;
-+      t = consecutive + LANE_CONSECUTIVE + 6;
-+      $display("[edge %0d] four lanes from edge %0d: %0d increments each on two samples of three, then %0d consecutive up to the trigger at edge %0d",
-+               current_edge, first, LANE_PRELOAD, LANE_CONSECUTIVE, t);
-+      lanes_readout = readout_sequence;
-+      schedule_trigger(t);
-+      for (n = first; n <= t - 7 + NEW_SET; n++) begin
-+        wait_until_edge(n - 2);
-+        if (n >= consecutive || (n < consecutive - 1 && (n - first) % 3 != 2))
-+          for (int lane = 0; lane < LANES; lane++)
-+            add_lane_hit(n, lane);
-+        if ((n - first) % 16384 == 16383)
-+          $display("[edge %0d] four lanes: %0d samples driven", current_edge, n - first + 1);
-+      end
-+
-+      // The read's update sends the same words, so the next view's traffic runs through it
-+      allow_unsettled = 1;
-+      status_done = 0;
-+      fork
-+        begin
-+          wait_readout(lanes_readout);
-+          for (int lane = 0; lane < LANES; lane++)
-+            expect_lane(lanes_readout, lane, COUNT_MAX, "four lanes saturated at one edge in the drain");
-+          check("saturated field", observed[lanes_readout].first_edge == t + 6 + READOUT_FIRST_WORD,
-+                $sformatf("drain: first word at edge %0d, expected %0d for the release at edge %0d",
-+                          observed[lanes_readout].first_edge, t + 6 + READOUT_FIRST_WORD, t + 6));
-+          check_saturated_field("four lanes in the drain", 2 * LANES);
-+          $display("FIGURE saturated_increments %0d", status_seen[SATURATED_FIELD]);
-+          status_done = 1;
-+        end
-+      join_none
++      // Four lanes of set B, the new set A counting
++      four_lanes_in_drain(1, NEW_SET, 1);
 +
 +      // Word X past 65535, its increments alternately one sample apart (fwd0) and two
 +      // apart with word Y of its bank between (fwd1). The 65535th comes one sample after
@@ -917,15 +992,12 @@ diff -ruN a/tb/count_core_tb.sv b/tb/count_core_tb.sv
 +        end
 +      join_none
 +
-+      // Saturated view before rst_n
-+      drive_lane(3, current_edge + 6, COUNT_MAX + CORE_RESET_LOST);
++      // Four lanes of set A before rst_n, the new set B counting
++      four_lanes_in_drain(0, NEW_SET, 0);
 +      while (!status_done)
 +        @(cycle_done);
 +      allow_unsettled = 0;
-+      end_view(readout_number);
-+      expect_lane(readout_number, 3, COUNT_MAX, "lane 3 saturated before rst_n");
-+      check_saturated_field("before rst_n", CORE_RESET_LOST);
-+      field_core_reset(CORE_RESET_LOST);
++      field_core_reset(2 * LANES);
 +
 +      // Saturated view before both resets
 +      drive_lane(1, current_edge + 4, COUNT_MAX + BOTH_RESETS_LOST);
@@ -938,7 +1010,7 @@ diff -ruN a/tb/count_core_tb.sv b/tb/count_core_tb.sv
      task run_test();
        case (test_name)
          "workload": test_workload();
-@@ -2595,6 +2970,7 @@
+@@ -2595,6 +2995,7 @@
          "reset_both": test_reset_both();
          "channels": test_channels();
          "shift_mode": test_shift_mode();
