@@ -98,6 +98,10 @@ help:
 	@echo "make gate_proof-strip_group  prove each clock gate's group equal to release 1.2's ungated partition"
 	@echo "make gate_fault-strip_group  the same proof on enables that leave out one input, which must fail"
 	@echo "make valid_reset-strip_group  the decision valid bits under the core reset, on the RTL and on a faulty copy"
+	@echo "make spare_check-LEVEL   the spare groups of a final database (strip_group, count_core, count_core_eco)"
+	@echo "make spare_check_fault   the spare check on two faulty partition copies, which must fail"
+	@echo "make spare_lists         copy the hand-off spare lists into doc/"
+	@echo "make eco_fault           the ECO bench's field cases on two faulty copies of the ECO's RTL, which must fail"
 
 # Stamp a stage's inputs by content, so that it runs again only when they change
 define stamp
@@ -579,6 +583,7 @@ $(foreach grade,$(GRADES),$(eval $(call grade_rules,$(grade))))
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := lef_check lef_check_fault check-strip_group check_utilisation-strip_group check-count_core check-count_core_eco check-power-sources scan_shift-strip_group scan_shift-count_core xcheck equiv_routed-strip_group \
     gate_proof-strip_group gate_fault-strip_group valid_reset-strip_group \
+    spare_check-strip_group spare_check-count_core spare_check-count_core_eco spare_check_fault eco_fault \
     $(foreach grade,$(GRADES),$(addsuffix -$(grade),$(GRADE_CHECKS)))
 
 .PHONY: signoff

@@ -113,6 +113,9 @@ flow_steps=(
   "floorplan-strip_group make check-strip_group"
   "utilisation-strip_group make check_utilisation-strip_group"
 
+  # Route the partition and hold its spare groups to the specification
+  "spares-strip_group make spare_check-strip_group"
+
   # Prove the placed partition equal to its RTL
   "equiv-strip_group make equiv-strip_group"
 
@@ -124,6 +127,9 @@ flow_steps=(
   # The decision valid bits under the core reset, and the same bench failing
   # on a copy without one valid bit's reset
   "valid_reset-strip_group make valid_reset-strip_group"
+
+  # The ECO bench's field cases failing on faulty copies of the ECO's RTL
+  "eco_fault make eco_fault"
 
   # Judge constraints and taps early on every level under both grades
   "early-strip_group make early-strip_group"

@@ -367,14 +367,19 @@ foreach line $chained {
 }
 puts "eco place: [llength $chained] new flops on scan chains"
 
-# Give each leaf's new flops a leaf buffer of their own, beside the leaf's
-# driver and on the same parent net
+# Give the new flops leaf buffers of their own, on the parent net of their
+# leaves' drivers
 # The new leaf has as many buffers above it as its neighbour, so the insertion
 # delay stays balanced, and the start leaf keeps its loads and slew. A single
 # new flop within 60 um once joined its leaf instead, and on the top rebuilt
 # against the partition of release 1.4 one such flop, 36 um from a clkbuf_8
-# with 17 flops, took all 18 to 160 ps at tt, over the 150 ps limit.
-set eco_clock_cells {}
+# with 17 flops, took all 18 to 160 ps at tt, over the 150 ps limit. The new
+# flops of all leaves under one parent share buffers of up to 20 flops, taken
+# leaf by leaf: on the top with spare groups a buffer for each of four leaves
+# under one clkbuf_4 took that parent net to 0.55 ns of slew, over the 0.5 ns
+# limit.
+set parent_loads [dict create]
+set leaf_drivers [dict create]
 dict for {leaf_name flops} $leaf_loads {
   set leaf [$block findNet $leaf_name]
   set driver ""
@@ -383,6 +388,54 @@ dict for {leaf_name flops} $leaf_loads {
       set driver [$iterm getInst]
     }
   }
+  dict set leaf_drivers $leaf_name $driver
+  set input [$driver findITerm A]
+  if {$input eq "NULL"} {
+    foreach flop $flops {
+      [$flop findITerm CLK] connect $leaf
+    }
+    lassign [cell_center $driver] dx dy
+    set farthest 0
+    foreach flop $flops {
+      lassign [cell_center $flop] fx fy
+      set farthest [expr {max($farthest, abs($fx - $dx) + abs($fy - $dy))}]
+    }
+    puts [format "eco place: %d new flops on %s, %.1f um from its driver" [llength $flops] $leaf_name [expr {double($farthest) / $dbu}]]
+    continue
+  }
+  dict lappend parent_loads [[$input getNet] getName] $leaf_name
+}
+
+# Split each parent's leaves into shares of up to 20 new flops, the leaves
+# with the most new flops first
+set shares {}
+dict for {parent_name leaf_names} $parent_loads {
+  set ordered [lsort -integer -decreasing -index 1 [lmap name $leaf_names {list $name [llength [dict get $leaf_loads $name]]}]]
+  set share {}
+  set count 0
+  foreach entry $ordered {
+    lassign $entry leaf_name size
+    if {$count > 0 && $count + $size > 20} {
+      lappend shares [list $parent_name $share]
+      set share {}
+      set count 0
+    }
+    lappend share $leaf_name
+    incr count $size
+  }
+  lappend shares [list $parent_name $share]
+}
+
+set eco_clock_cells {}
+foreach entry $shares {
+  lassign $entry parent_name leaf_names
+  set flops {}
+  foreach leaf_name $leaf_names {
+    lappend flops {*}[dict get $leaf_loads $leaf_name]
+  }
+
+  # Take the driver of the share's first leaf as the buffer's neighbour
+  set driver [dict get $leaf_drivers [lindex $leaf_names 0]]
   lassign [cell_center $driver] dx dy
   set sum_x 0.0
   set sum_y 0.0
@@ -393,21 +446,13 @@ dict for {leaf_name flops} $leaf_loads {
     set sum_y [expr {$sum_y + $fy}]
     set farthest [expr {max($farthest, abs($fx - $dx) + abs($fy - $dy))}]
   }
-  set input [$driver findITerm A]
-  if {$input eq "NULL"} {
-    foreach flop $flops {
-      [$flop findITerm CLK] connect $leaf
-    }
-    puts [format "eco place: %d new flops on %s, %.1f um from its driver" [llength $flops] $leaf_name [expr {double($farthest) / $dbu}]]
-    continue
-  }
   set size [expr {[llength $flops] > 8 ? 16 : 8}]
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size]
   set index [expr {[llength $eco_clock_cells] + 1}]
   set buffer [odb::dbInst_create $block $master eco_clock_$index]
   set net [odb::dbNet_create $block eco_clock_net_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [$input getNet]
+  [$buffer findITerm A] connect [$block findNet $parent_name]
   [$buffer findITerm X] connect $net
   foreach flop $flops {
     [$flop findITerm CLK] connect $net
@@ -428,7 +473,7 @@ dict for {leaf_name flops} $leaf_loads {
   dict set place [$buffer getName] [cell_center $buffer]
   lappend eco_clock_cells [$buffer getName]
   puts [format "eco place: eco_clock_%d (%s) beside %s takes %d new flops of %s, up to %.1f um from its driver" $index \
-    [$master getName] [$driver getName] [llength $flops] $leaf_name [expr {double($farthest) / $dbu}]]
+    [$master getName] [$driver getName] [llength $flops] [join $leaf_names ", "] [expr {double($farthest) / $dbu}]]
 }
 puts "eco place: [llength $eco_clock_cells] new clock leaf buffers"
 

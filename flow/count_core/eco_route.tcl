@@ -156,6 +156,36 @@ proc hold_start {block start_cells start_nets value} {
   }
 }
 
+# Keep the wires of the start's clock nets whose pins did not change
+# The incremental route otherwise routes them again round the ECO's
+# congestion: on the top with spare groups a clock net of the crossbar's
+# subtree grew from 0.111 to 0.201 pF, and with the leaf buffers' loads the
+# latest clk arrival rose from 5.225 to 5.633 ns and the flat spread to
+# 0.783 ns, over the 0.7 ns cap. Returns the nets held, and releases the list
+# given when VALUE is 0.
+proc hold_start_clocks {block start_nets changed value} {
+  if {!$value} {
+    foreach net $changed {
+      $net setDoNotTouch 0
+    }
+    return {}
+  }
+  set skip [dict create]
+  foreach name $changed {
+    dict set skip $name 1
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && [dict exists $start_nets [$net getName]]
+        && ![dict exists $skip [$net getName]] && [$net getWire] ne "NULL"} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  puts "eco route: [llength $held] start clock nets keep their wires"
+  return $held
+}
+
 # Remove the wires of the nets whose pins changed since BEFORE, and touch each
 # pin, which tells the incremental global route to route the net again
 proc mark_changed {block before} {
@@ -466,6 +496,7 @@ for {set round 1} {$round <= $last_round} {incr round} {
   foreach name $names {
     dict set rerouted $name 1
   }
+  set held_clocks [hold_start_clocks $block $start_nets $names 1]
   puts "eco route: [llength $names] nets to route"
   global_route -end_incremental -congestion_report_file [file join $reports eco_congestion_$round.rpt]
   set route_violations [route_detail [file join $reports eco_route_drc_$round.rpt]]
@@ -488,6 +519,7 @@ for {set round 1} {$round <= $last_round} {incr round} {
     set route_violations [route_detail [file join $reports eco_route_drc_${round}_$pass.rpt]]
     set antennas [check_antennas -report_file [file join $reports eco_antennas_${round}_$pass.rpt]]
   }
+  hold_start_clocks $block $start_nets $held_clocks 0
   puts "eco route: round $round, $route_violations routing violations, $antennas antenna violations"
 
   # Extract the wires and time the round's result

@@ -1,6 +1,6 @@
 # Strip group spare groups
 
-# A 4 x 4 grid over the core puts every cell within about 130 um of a group
+# A 4 x 4 grid over the core puts every cell within about 140 um of a group
 set spare_columns 4
 set spare_rows 4
 set spare_reach 150.0
