@@ -156,13 +156,15 @@ proc hold_start {block start_cells start_nets value} {
   }
 }
 
-# Keep the wires of the start's clock nets whose pins did not change
-# The incremental route otherwise routes them again round the ECO's
+# Keep the global routes of the start's clock nets whose pins did not change
+# The incremental global route otherwise routes them again round the ECO's
 # congestion: on the top with spare groups a clock net of the crossbar's
 # subtree grew from 0.111 to 0.201 pF, and with the leaf buffers' loads the
 # latest clk arrival rose from 5.225 to 5.633 ns and the flat spread to
-# 0.783 ns, over the 0.7 ns cap. Returns the nets held, and releases the list
-# given when VALUE is 0.
+# 0.783 ns, over the 0.7 ns cap. They are released for the detailed route,
+# which may move their wires aside but not round: held through it, 14 nets
+# of a late round left 259 violations. Returns the nets held, and releases
+# the list given when VALUE is 0.
 proc hold_start_clocks {block start_nets changed value} {
   if {!$value} {
     foreach net $changed {
@@ -496,9 +498,10 @@ for {set round 1} {$round <= $last_round} {incr round} {
   foreach name $names {
     dict set rerouted $name 1
   }
-  set held_clocks [hold_start_clocks $block $start_nets $names 1]
   puts "eco route: [llength $names] nets to route"
+  set held_clocks [hold_start_clocks $block $start_nets $names 1]
   global_route -end_incremental -congestion_report_file [file join $reports eco_congestion_$round.rpt]
+  hold_start_clocks $block $start_nets $held_clocks 0
   set route_violations [route_detail [file join $reports eco_route_drc_$round.rpt]]
 
   # Mend antennas, with a route for each round of diodes
@@ -512,14 +515,16 @@ for {set round 1} {$round <= $last_round} {incr round} {
       $inst setPlacementStatus PLACED
     }
     legalize_new $block $start_cells
-    foreach name [mark_changed $block $before_diodes] {
+    set names [mark_changed $block $before_diodes]
+    foreach name $names {
       dict set rerouted $name 1
     }
+    set held_clocks [hold_start_clocks $block $start_nets $names 1]
     global_route -end_incremental
+    hold_start_clocks $block $start_nets $held_clocks 0
     set route_violations [route_detail [file join $reports eco_route_drc_${round}_$pass.rpt]]
     set antennas [check_antennas -report_file [file join $reports eco_antennas_${round}_$pass.rpt]]
   }
-  hold_start_clocks $block $start_nets $held_clocks 0
   puts "eco route: round $round, $route_violations routing violations, $antennas antenna violations"
 
   # Extract the wires and time the round's result
