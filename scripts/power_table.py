@@ -24,6 +24,7 @@ UNITS = [
     ("Capture register", re.compile(r"u_capture\.")),
     ("Other registers", re.compile(r"(u_ring_node|u_config_sync|u_status_sync"
                                    r"|u_lost_counter|u_discard_counter|u_event_port)\.")),
+    ("Spare flops", re.compile(r"spare_")),
 ]
 
 # Register output pins and, for the window, the width of one position
