@@ -330,8 +330,68 @@ proc scan_successor {flop} {
   return ""
 }
 
-# Hang each new flop on the clock leaf of the nearest start flop of its clock,
-# and put it on that flop's scan chain just behind it
+# Find the top's own flops on each chain, from its scan output back
+# A partition's chain is passed through from its scan output to its scan
+# input, and its flops are not counted.
+proc chain_flops {block chain} {
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set flops {}
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK" && [regexp {^scan_out\[(\d+)\]$} [[$driver getMTerm] getName] -> inner]} {
+      set net [[$inst findITerm "scan_in\[$inner\]"] getNet]
+    } elseif {[string match sky130_fd_sc_hd__sdf* [$master getName]]} {
+      lappend flops $inst
+      set net [[$inst findITerm SCD] getNet]
+    } elseif {[$inst findITerm A] ne "NULL"} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  set source [expr {$net eq "NULL" ? "" : [lmap bterm [$net getBTerms] {$bterm getName}]}]
+  if {"scan_in\[$chain\]" ni $source} {
+    puts stderr "eco place: chain $chain does not lead back to scan_in\[$chain\] after [llength $flops] top flops"
+    exit 1
+  }
+  return $flops
+}
+
+# Hold each chain of the top to its length in the specification
+# The new flops of the ECO join the chain of the nearest start flop, so a new
+# placement of the start can move one from chain to chain: on the top with
+# spare groups two moved from chain 4 to chain 5. Each new flop takes the
+# nearest start flop of its clock on a chain that still has room.
+set chain_lengths {4 818 5 792 6 770 7 101}
+set chain_room [dict create]
+set chain_of [dict create]
+dict for {chain length} $chain_lengths {
+  set flops [chain_flops $block $chain]
+  foreach flop $flops {
+    dict set chain_of [$flop getName] $chain
+  }
+  dict set chain_room $chain [expr {$length - [llength $flops]}]
+  puts "eco place: chain $chain holds [llength $flops] top flops, room for [dict get $chain_room $chain]"
+}
+set new_flop_count [llength $eco_flops]
+set room_total [tcl::mathop::+ {*}[dict values $chain_room]]
+if {$room_total != $new_flop_count} {
+  puts stderr "eco place: the chains have room for $room_total new flops, the ECO has $new_flop_count"
+  exit 1
+}
+
+# Hang each new flop on the clock leaf of the chosen start flop, and put it on
+# that flop's scan chain just behind it
 # The new flop takes that flop's scan enable and output as its scan input, and
 # drives what that flop drove on the chain, so the chain stays within one
 # clock. Where no such pin is found, it goes just ahead of the flop instead.
@@ -341,7 +401,19 @@ foreach entry $eco_flops {
   lassign $entry name origin
   set inst [$block findInst $name]
   lassign [cell_center $inst] x y
-  lassign [nearest_flop [dict get $flops_by_origin $origin] $x $y] nearest nearest_distance
+  set candidates {}
+  foreach flop [dict get $flops_by_origin $origin] {
+    if {[dict exists $chain_of [$flop getName]] && [dict get $chain_room [dict get $chain_of [$flop getName]]] > 0} {
+      lappend candidates $flop
+    }
+  }
+  if {[llength $candidates] == 0} {
+    puts stderr "eco place: no chain with room has a start flop clocked from $origin, for $name"
+    exit 1
+  }
+  lassign [nearest_flop $candidates $x $y] nearest nearest_distance
+  set chain [dict get $chain_of [$nearest getName]]
+  dict incr chain_room $chain -1
   set leaf [[$nearest findITerm CLK] getNet]
   dict lappend leaf_loads [$leaf getName] $inst
   [$inst findITerm SCE] connect [[$nearest findITerm SCE] getNet]
@@ -359,8 +431,8 @@ foreach entry $eco_flops {
     $next_scan connect [[$inst findITerm Q] getNet]
     set side "ahead of"
   }
-  lappend chained [format "%s clock %s leaf %s, %s %s (%.1f um)" $name $origin \
-    [$leaf getName] $side [$nearest getName] [expr {double($nearest_distance) / $dbu}]]
+  lappend chained [format "%s clock %s leaf %s, chain %d %s %s (%.1f um)" $name $origin \
+    [$leaf getName] $chain $side [$nearest getName] [expr {double($nearest_distance) / $dbu}]]
 }
 foreach line $chained {
   puts "eco place: $line"
