@@ -182,6 +182,10 @@ while {[llength $pending] > 0} {
 }
 puts "area classes: [dict size $clock_nets] clock nets from $clock_ports"
 
+# Read the spare list beside the database, which a level without spares lacks
+source [file join [file dirname [info script]] .. flow common spare_cells.tcl]
+set spares [spare_read_list [file join [file dirname $db_path] spares.tsv]]
+
 # Sort every instance into its class
 set classes {
     flops       "flops"
@@ -194,6 +198,7 @@ set classes {
     logic       "logic from synthesis"
     taps        "taps"
     fill        "fill and decap"
+    spares      "spare cells"
 }
 foreach class [dict keys $classes] {
     set count($class) 0
@@ -216,7 +221,9 @@ foreach inst $instances {
         incr present
         dict set seen $name 1
     }
-    if {[$master getType] eq "CORE_WELLTAP" || [string match *tapvpwrvgnd* $master_name]} {
+    if {[spare_listed $spares $inst]} {
+        set class spares
+    } elseif {[$master getType] eq "CORE_WELLTAP" || [string match *tapvpwrvgnd* $master_name]} {
         set class taps
     } elseif {[$master getType] eq "CORE_SPACER" || [regexp {__(fill|decap|lpflow_decapkapwr)_} $master_name]} {
         set class fill
