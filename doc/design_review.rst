@@ -510,3 +510,98 @@ record 22 names the runs that cover each item and their results.
        bounds are derived again from the rebuilt top.
      - ``make gate_proof-strip_group``, ``make gate_fault-strip_group``,
        ``frozen`` in the ECO top's sign-off at both grades
+
+Review of the spare cells and the ECO bench's open cases
+---------------------------------------------------------
+
+The plan's section on spare cells and the ECO bench's open cases (after
+release 1.4) was read by one reviewer against the requirements and the
+release 1.4 project: the stack rules, the pin stage, the partition's
+floorplan, clock tree stage and placement check, both scan stitchers, the
+equivalence jobs, the ECO's placement stage and ``frozen`` configuration, and
+the valid-reset bench. Each finding was checked against those files, and the
+plan was changed as the fix says. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 34 28 22
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - SP-1
+     - high
+     - The ECO hangs each of its 114 new flops on the clock leaf and chain
+       of the nearest start flop of its clock, and top groups lie in the
+       update regions and by the view control and ring node, where those
+       flops land. Taking a spare as the nearest gives the new flop a tied
+       scan input and enable, and chains 4 to 7 come out short.
+     - Every spare carries one prefix and stands in a spare list; the ECO's
+       placement skips listed spares; the chains' lengths are checked after
+       the ECO.
+     - ``make scan_shift-count_core`` on the ECO's top, ``make
+       spare_check-count_core_eco``
+   * - SP-2
+     - high
+     - Both stitchers take every scan flop by type, so a spare joins a
+       chain or stops the stitch with a clock that has no chain. Made after
+       the stitch, spares fail the placement check on tied scan enables and
+       chain membership, and the equivalence jobs meet unread registers.
+     - Spares are made after the stitch; the stitchers and the placement
+       check skip listed spares; the partition's equivalence proofs hold
+       their unpaired registers to the listed spare flops.
+     - ``make check-strip_group``, ``make scan_shift-strip_group``, ``make
+       equiv-strip_group``, ``make equiv_routed-strip_group``, sign-off's
+       ``equiv`` and ``rtl``
+   * - SP-3
+     - high
+     - The partition's clock leaves report sorts every ``clk`` register into
+       free or gated leaves and stops on any other, so tied spare clocks
+       stop the flow. Hung on free leaves instead, 32 spare pins at 16 points
+       join a free tree of 66 pins with 0.015 ns of spread room.
+     - Spare flops take their clock from their tie; the report skips and
+       counts listed spares; a metal-only ECO joins a spare clock to the
+       nearest leaf and checks its load and the spread.
+     - the clock leaves reports at ss and ff, flat timing at both grades
+   * - SP-4
+     - medium
+     - The floorplan sizes rows from the synthesised netlist, before the
+       spares exist (260 rows, 50.31% after repair). The stack keeps the
+       partition at row 12 whatever its height, so two more rows move the
+       south channel's pins by 5.44 um. The LEF check names one release for
+       both levels, and the south strip holds the input buffers' hold repair
+       too.
+     - The floorplan adds the spare area before it sizes the rows; the
+       partition's row moves down by the rows it adds, so no top pin moves;
+       the pin stage derives release 1.0's bands with its 8-row strip; each
+       level has its own release table; the strip's cells are counted from
+       release 1.4's routed top first.
+     - ``make check_utilisation-strip_group``, ``make lef_check``,
+       ``make budgets-75mhz`` and ``make budgets-82mhz``
+   * - SP-5
+     - medium
+     - The bench and patch stood in the lock, which fails on the first
+       changed line. The plan named survivor 6 wrongly and asked a port bench
+       to catch two faults that show at no port; an SRAM preload reaches
+       inside the design, which sign-off's bench does not allow, and the
+       clear after reset zeroes the words anyway.
+     - The bench and patch leave the lock for this job; the field's limit
+       is reached through the ports, at least 16,384 cycles past saturation,
+       within the bench's budget; survivors 31 and 6 stay with the
+       valid-reset bench, named correctly; the ``frozen.except`` list is
+       derived again.
+     - the ECO bench's new cases and ``make eco_fault``, ``lock`` and
+       ``frozen`` in sign-off
+
+The reviewer found sound: 261 to 264 rows stay in the die step of 259 to
+268; the ECO's sweep of dead gates skips ``dont_touch`` cells and flops, and
+``frozen`` keeps the spares as start cells; sign-off needs no entry for
+spares; one ``conb_1`` drives about 35 tied pins well within its limit; the
+power room after release 1.4 is 1.81 and 2.16 mW in the partition.
+
+The review's finding that the south strip holds the hold repair of the inputs
+as well did not hold on release 1.4's routed top: its strip holds the 1,536
+input buffers and 87 other cells, none of them a delay cell, so six of its
+eight rows hold them.

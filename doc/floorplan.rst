@@ -233,6 +233,59 @@ its place in its band. The pin stage derives
 release 1.0's bands from its partition height with the same stack rules and
 stops if the result differs from release 1.0's table or from this floorplan.
 
+Spare groups and the stack of release 1.5
+-----------------------------------------
+
+Release 1.5 adds spare groups to both levels (specification, section "Spare
+cells (release 1.5)"). The partition's floorplan adds its 16 groups'
+2,142 um2 before it sizes the rows, which gives 262 rows: the partition is
+760.38 x 723.52 um, with its core from (5.52, 5.44) to (754.86, 718.08) um,
+and its repaired cells, spares included, take 49.90% of the core.
+
+The partition grows south. The stack rules take its two rows beyond release
+1.4's 264 out of the south strip, which keeps six of its eight rows, so the
+partitions now stand at y 27.20 um and their north edge stays at 750.72 um.
+Every band above, the die and every pin of the top stay as release 1.4 has
+them. Release 1.4's routed top held 2,631 cells in its strip, counted by row
+with ``scripts/strip_cells.tcl``: the 1,536 ``disc_hit`` input buffers and
+87 other cells in rows 0 to 6, 1,120 taps, no delay cell, and row 7, under
+the partitions' old south edge, empty. Rows 4 to 6 held the input buffers at
+20 to 29% of a row each. The first met5 strap stays in the middle of the
+strip's eight rows, so the straps, which are the top's supply pins, keep
+their tracks, and the partition's feed points are written again from the
+rebuilt top.
+
+.. list-table:: Stack of release 1.5 where it differs from release 1.4
+   :header-rows: 1
+   :widths: 18 14 12 14 14
+
+   * - Band
+     - From y (um)
+     - Height (um)
+     - Release 1.4 from y (um)
+     - Release 1.4 height (um)
+   * - south strip
+     - 10.88
+     - 16.32
+     - 10.88
+     - 21.76
+   * - partitions
+     - 27.20
+     - 723.52
+     - 32.64
+     - 718.08
+
+The partition's 16 groups stand on a 4 x 4 grid at the logic's centroid in
+each grid cell, with the north row's groups by the strip queues and one at
+the event port. The top's groups stand in each bank's update region, by each
+lane's request and read data registers, by both halves of the crossbar, by
+the view control and output FIFO and by the ring node. Eleven more stand
+where each covers the most places of the rows that were still farther than
+380 um from every group: five in the bands, three in the south strip below
+the channels between the partitions, which hold repair buffers of the
+boundary nets, and three 30 um above the channels' mouths. No group stands
+in a channel or within 40 um of a channel's sides below that height.
+
 Macro placement
 ---------------
 

@@ -41,6 +41,14 @@ edge, and moves up with the band it serves: the ring and scan pins by
 ring and scan chains are those of release 1.3. A chip floorplan must take the
 new abstract.
 
+Release 1.5 adds spare cells to both levels for a fix in metal only. It
+changes no interface: the core's outline, every pin, the port budgets, the
+register ring, the scan chains' lengths and every port's behaviour are
+release 1.4's, and ``count_core.lef`` equals release 1.4's abstract. Inside
+the block the partition grows 5.44 um south into the strip below it (760.38 x
+723.52 um), which changes ``strip_group.lef`` only. The spare lists are new
+hand-off views (see Spare cells).
+
 Speed grades
 ------------
 
@@ -119,6 +127,26 @@ grades (``make port_model-75mhz`` and ``make port_model-82mhz``). The model's
 setup and hold arcs carry the 5% derates, and its clock-to-output arcs carry
 none. Time the chip with the same 5% cell and net derates, so that your timer
 derates the output arcs as the flat run does.
+
+Spare cells
+-----------
+
+Each level holds spare groups for a metal-only fix: the partition 16 and the
+core's top 27. A group holds one ``sdfxtp_1``, one ``sdfrtp_1``, two
+each of ``nand2_1``, ``nor2_1`` and ``inv_2``, one each of ``and2_1``,
+``or2_1``, ``mux2_1``, ``xor2_1``, ``a21oi_1``, ``o21ai_0`` and ``buf_4``,
+and the ``conb_1`` that ties their inputs. Every spare's name starts with
+``spare_``. ``spares_strip_group.tsv`` and ``spares_count_core.tsv`` in the
+hand-off give each spare's name, cell, placed origin, orientation and group,
+and ``doc/`` keeps copies of both. The spares draw no switching power, and
+their clocks are tied, so no clock tree or timing view sees them.
+
+A fix leaves li1 and the layers below it as they are. It cuts the tie wire
+of each spare input that it uses, joins the spare to its nets on met1 to met4
+inside a partition and on met1 to met5 at the top, and joins a spare flop's
+clock pin to the nearest leaf of its clock, whose load and spread it then
+checks. The specification, section "Spare cells (release 1.5)", gives the
+rules.
 
 Placement and pins
 ------------------

@@ -1144,7 +1144,10 @@ on the RTL of release 1.1.
    * - ``trigger``
      - triggers during the clear, a drain and a readout, the view boundary
    * - ``saturation``
-     - counter saturation, ring resets across a configuration transfer
+     - counter saturation, ring resets across a configuration transfer; in
+       release 1.2's bench also the saturated-increment field at its own
+       limit, two words 32,769 cycles past saturation (65,538 increments
+       lost) reading 65,535, then a view without loss reading 0
    * - ``reset_core``
      - core reset in traffic, inputs after its release, core resets across a
        transfer
@@ -1160,9 +1163,10 @@ on the RTL of release 1.1.
    * - ``ring_length+four_lanes+drain+forwarding+views+field_resets``
      - release 1.2 only: the ring length found as the integration notes say, a
        configuration at 828 bits, four lanes saturating at one edge in the
-       drain of a view, a word counted past 65535 with forwarding from fwd0
-       and fwd1, two saturated views in a row and a view without loss, and
-       the saturated-increment field after each reset alone and both together
+       drain of a view in set B and in set A (8 increments lost in each), a
+       word counted past 65535 with forwarding from fwd0 and fwd1, two
+       saturated views in a row and a view without loss, and the
+       saturated-increment field after each reset alone and both together
 
 The status reads of ``reset_both`` run under a stream of discarded events and
 check the rules of the interface description, section 'Status reads'. Two
@@ -1183,6 +1187,16 @@ The status reads of ``reset_both`` also reset the ring at each of the eight
 phases of a status round trip and read at edge 8, and once more at edge 5 with
 the counters held. Each read must fall in the window that the interface's
 reset table gives.
+
+Release 1.5 adds the field's limit and set A's four lanes to the ECO's bench
+through the ports alone. ``make eco_fault`` runs each case on a faulty copy of
+the ECO's RTL that it must catch: a field that wraps past 65,535 (the
+``saturation`` run reads 2 against 65,535) and bank A2's flag left out of the
+count (the twelfth run reads 6 against 8). Release 1.4's bench passed both
+faulty copies. The twelve runs take about 122 s together in sign-off's bench
+check (101 s before), over the 40 s that sign-off's help asks of a bench: the
+twelfth run takes about 63 s and the ``saturation`` run 17 s, because each
+saturating word needs 65,535 increments.
 
 With these runs the mutant check (``signoff run signoff/NAME.toml --only
 lock,design,bench,mutants``) catches 30 of 30 mutants and 20 of 20 in control
@@ -1474,6 +1488,149 @@ Rules:
   band they serve, and every edge keeps its order (see Floorplan).
 - The utilisation after repair is held between 49.5% and 50.2% by
   ``make check_utilisation-strip_group`` on the repaired database.
+
+Spare cells (release 1.5)
+-------------------------
+
+Release 1.5 adds spare cells to both levels, so that a fix after first silicon
+can be made in the metal and via layers alone and the base layers are reused.
+Nothing of the function, the RTL or the ports changes, and the top's abstract
+stays release 1.4's. The spares are not in the RTL or the synthesised
+netlist, and no cell estimate counts them.
+
+A spare group is a set of cells placed together, every input tied to a tie
+cell of the group and every output left open. A fix cuts the short tie wire
+of the inputs it needs and joins the group's cells to its nets in metal. The
+mix is taken from the cells that both levels' logic uses most, and it serves a
+fix of about 20 gates and 2 flops within one unit of either level. Each level
+uses one flop type most (``dfxtp_1``, 4,673 in the partition and 1,972 at the
+top) and the reset flop next (``dfrtp_1``, 953 and 323), so a group has one
+scan twin of each.
+
+.. list-table:: One spare group
+   :header-rows: 1
+   :widths: 30 15 20 35
+
+   * - Cell
+     - Count
+     - Area (um2)
+     - Inputs held by
+   * - ``sdfxtp_1``
+     - 1
+     - 26.28
+     - LO (D, SCD, SCE, CLK)
+   * - ``sdfrtp_1``
+     - 1
+     - 31.28
+     - LO (D, SCD, SCE, CLK), HI (RESET_B)
+   * - ``nand2_1``, ``nor2_1``, ``inv_2``
+     - 2 each
+     - 22.52
+     - LO
+   * - ``and2_1``, ``or2_1``, ``mux2_1``, ``xor2_1``, ``a21oi_1``,
+       ``o21ai_0``, ``buf_4``
+     - 1 each
+     - 50.05
+     - LO
+   * - ``conb_1`` (tie)
+     - 1
+     - 3.75
+     - none
+   * - Group
+     - 16 cells
+     - 133.88
+     -
+
+Every spare's name starts with ``spare_``. A group's cells are named
+``spare_GROUP_KIND_N`` (``spare_g21_nand2_1``), its tie cell
+``spare_GROUP_tie`` and its tie nets ``spare_GROUP_low`` and
+``spare_GROUP_high``. The stage that makes the groups writes the level's spare
+list (name, cell, point and group), and every later stage that takes cells by
+type reads it and skips the listed spares: both scan stitchers, the
+partition's placement check (scan enables on ``scan_en`` and chain
+membership), the partition's clock leaves report, which counts the spare flops
+apart, and the ECO's placement of new flops by the nearest start flop of their
+clock (SP-1 to SP-3). A cell that carries the prefix without being listed
+stops these stages. ``make spare_check-LEVEL`` writes the hand-off spare list
+from the final database (``doc/spares_strip_group.tsv`` and
+``doc/spares_count_core.tsv``).
+
+The flops take their clock from the tie, so neither clock tree sees them and
+both trees stay as release 1.4 builds them. The other spares and the tie nets
+are ``dont_touch``, so that repair neither removes, resizes nor buffers them.
+The flops are left free for the tree builder.
+
+Partition groups
+~~~~~~~~~~~~~~~~
+
+The partition has 16 groups on a 4 x 4 grid over its core, made after the
+scan stitch and the global placement and legalised with the logic. Each group
+sits at the centroid of the logic in its grid cell. In the grid's north row,
+which holds the strip queues, it sits at the centroid of the queue cells
+there, and in the grid cell of the event port at the port's centroid. Every
+logic cell must lie within 150 um of a group's centroid.
+
+The floorplan adds the groups' 2,142 um2 to the area that it sizes the rows
+from, beside the 12.4% that taps, the leaf buffers, the tree and repair add to
+the scan netlist. This gives 262 rows, a partition of 760.38 x 723.52 um, and
+49.90% after repair, within the 49.5% to 50.2% that the utilisation check
+holds (SP-4). The width, the pins relative to the outline and the outline
+goal of at most 268 rows stay.
+
+The partition grows south. The stack rules take the rows that a partition has
+beyond release 1.4's 264 out of the south strip, so the partition's north
+edge, the south channel, both SRAM rows, the middle band, the north strip, the
+die and every top pin stay where release 1.4 has them. The strip holds the
+1,536 ``disc_hit`` input buffers and 87 other cells of release 1.4 in its rows
+0 to 6, at 29% of a row at most (``scripts/strip_cells.tcl`` on release 1.4's
+routed top), so it keeps 6 of its 8 rows and the stack rules stop below that.
+The first met5 strap stays in the middle of the strip's eight rows, so the
+straps, which are the top's supply pins, do not move. The pin stage derives
+release 1.0's bands with release 1.0's 8-row strip.
+
+Top groups
+~~~~~~~~~~
+
+The top's groups are made in a stage of their own after the scan stitch and
+legalised with the logic: one at the centre of each bank's update region (8),
+one per lane at the centroid of its two banks' request and read data
+registers in the middle band (4), one by each half of the crossbar (2), one by
+the view control and output FIFO and one by the ring node. Groups are then
+added, each where it covers the most, until every place of a 25 um grid over
+the rows above the south strip, outside the blocks, lies within 380 um of
+one, so that every cell that can stand there, the buffers that later stages
+add among them, lies within 400 um. A group's point is kept 40 um clear of
+each partition channel's sides or 30 um above the partitions, so the
+channels' mouths stay free, and the channels' own places are reached from
+the south strip below each channel and from 30 um above its mouth. The
+rebuilt top has 27 groups (432 spares, 3,615 um2), 11 of them added for the
+reach, against about 13,300 cells of the top's own after repair.
+
+Metal-only ECOs
+~~~~~~~~~~~~~~~
+
+A metal-only ECO changes the metal and via layers only. In the partition that
+is met1 to met4 with mcon to via3, at the top met1 to met5 with mcon to via4,
+the power straps on met4 and met5 excepted. li1 and the layers below it stay.
+A fix takes a group near its logic, cuts the tie of each input it uses and
+routes the new connections. A spare flop's clock pin is joined to the nearest
+leaf of its clock (a ``clkbuf_16`` leaf buffer behind a gate, or the tree's
+leaf), and the ECO checks that leaf's load against the 150 ps clock-pin slew
+limit at tt and the spread against the clock tree stage's limit (0.396 ns at
+ss in the partition) and the flat 0.7 ns. Its scan pins stay tied, so the
+chains keep their lengths. The spare check (``make spare_check-LEVEL``) holds
+each level's final database to this section: every group complete with its
+cells, inputs on the group's tie nets, outputs open, no spare in a chain or
+loaded by logic, and the largest distance from a logic cell to its nearest
+group at most 150 um in the partition and 400 um at the top, the south
+strip's cells aside.
+
+The project's two equivalence proofs of the partition pair registers one to
+one, and the spare flops, which nothing reads, stay unpaired. The proof then
+holds the netlist's unpaired registers to the spare flops of the list. The
+checker's own declaration of unread spares asks for a reset on every
+register, which 4,707 of the partition's 6,072 storage cells do not have, so
+it is not used.
 
 RTL freeze
 ----------
