@@ -83,11 +83,11 @@ strip_group,core_area_um2,529933
 strip_group,die_area_um2,546014
 strip_group,excepted_endpoints,1610
 strip_group,exceptions,6
-strip_group,hold_slack_ns,0.116717
+strip_group,hold_slack_ns,0.102439
 strip_group,max_delays_ns,53.333
 strip_group,period_ns,13.333
 strip_group,power_mw,12.8935
-strip_group,setup_slack_ns,0.840341
+strip_group,setup_slack_ns,0.491126
 strip_group,synth_cells,17778
 strip_group,timed_endpoints,31964
 strip_group,wire_length_um,987471

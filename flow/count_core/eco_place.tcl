@@ -109,12 +109,14 @@ if {[dict size $spares] == 0} {
   exit 1
 }
 set flops_by_origin [dict create]
+set flops_by_port [dict create]
 foreach inst [$block getInsts] {
   if {[dict exists $new_names [$inst getName]] || ![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]
       || [spare_listed $spares $inst]} {
     continue
   }
   dict lappend flops_by_origin [clock_origin [$inst findITerm CLK]] $inst
+  dict lappend flops_by_port [lindex [clock_trace [$inst findITerm CLK]] 0] $inst
 }
 
 proc nearest_flop {flops x y} {
@@ -370,8 +372,9 @@ proc chain_flops {block chain} {
 # Hold each chain of the top to its length in the specification
 # The new flops of the ECO join the chain of the nearest start flop, so a new
 # placement of the start can move one from chain to chain: on the top with
-# spare groups two moved from chain 4 to chain 5. Each new flop takes the
-# nearest start flop of its clock on a chain that still has room.
+# spare groups two moved from chain 4 to chain 5. Each new flop takes its
+# place on the chains behind the nearest start flop of its clock port on a
+# chain that still has room.
 set chain_lengths {4 818 5 792 6 770 7 101}
 set chain_room [dict create]
 set chain_of [dict create]
@@ -390,32 +393,37 @@ if {$room_total != $new_flop_count} {
   exit 1
 }
 
-# Hang each new flop on the clock leaf of the chosen start flop, and put it on
-# that flop's scan chain just behind it
-# The new flop takes that flop's scan enable and output as its scan input, and
-# drives what that flop drove on the chain, so the chain stays within one
-# clock. Where no such pin is found, it goes just ahead of the flop instead.
+# Hang each new flop on the clock leaf of the nearest start flop of its clock,
+# and put it on the scan chain just behind the chosen start flop
+# The clock leaf and the chain place are chosen apart: a leaf taken from a
+# chain neighbour up to 267 um away gave 163 ps of slew at tt on the ECO's
+# leaf buffers. The new flop takes the chain neighbour's scan enable and
+# output as its scan input, and drives what that flop drove on the chain, so
+# the chain stays within one clock port. Where no such pin is found, it goes
+# just ahead of the flop instead.
 set chained {}
 set leaf_loads [dict create]
 foreach entry $eco_flops {
   lassign $entry name origin
   set inst [$block findInst $name]
   lassign [cell_center $inst] x y
+  set clock_flop [lindex [nearest_flop [dict get $flops_by_origin $origin] $x $y] 0]
+  set leaf [[$clock_flop findITerm CLK] getNet]
+  dict lappend leaf_loads [$leaf getName] $inst
+  set port [lindex [clock_trace [$clock_flop findITerm CLK]] 0]
   set candidates {}
-  foreach flop [dict get $flops_by_origin $origin] {
+  foreach flop [dict get $flops_by_port $port] {
     if {[dict exists $chain_of [$flop getName]] && [dict get $chain_room [dict get $chain_of [$flop getName]]] > 0} {
       lappend candidates $flop
     }
   }
   if {[llength $candidates] == 0} {
-    puts stderr "eco place: no chain with room has a start flop clocked from $origin, for $name"
+    puts stderr "eco place: no chain with room has a start flop on $port, for $name"
     exit 1
   }
   lassign [nearest_flop $candidates $x $y] nearest nearest_distance
   set chain [dict get $chain_of [$nearest getName]]
   dict incr chain_room $chain -1
-  set leaf [[$nearest findITerm CLK] getNet]
-  dict lappend leaf_loads [$leaf getName] $inst
   [$inst findITerm SCE] connect [[$nearest findITerm SCE] getNet]
   set successor [scan_successor $nearest]
   if {$successor ne ""} {
@@ -446,7 +454,7 @@ puts "eco place: [llength $chained] new flops on scan chains"
 # new flop within 60 um once joined its leaf instead, and on the top rebuilt
 # against the partition of release 1.4 one such flop, 36 um from a clkbuf_8
 # with 17 flops, took all 18 to 160 ps at tt, over the 150 ps limit. The new
-# flops of all leaves under one parent share buffers of up to 20 flops, taken
+# flops of all leaves under one parent share buffers of up to 12 flops, taken
 # leaf by leaf: on the top with spare groups a buffer for each of four leaves
 # under one clkbuf_4 took that parent net to 0.55 ns of slew, over the 0.5 ns
 # limit.
@@ -478,7 +486,7 @@ dict for {leaf_name flops} $leaf_loads {
   dict lappend parent_loads [[$input getNet] getName] $leaf_name
 }
 
-# Split each parent's leaves into shares of up to 20 new flops, the leaves
+# Split each parent's leaves into shares of up to 12 new flops, the leaves
 # with the most new flops first
 set shares {}
 dict for {parent_name leaf_names} $parent_loads {
@@ -487,7 +495,7 @@ dict for {parent_name leaf_names} $parent_loads {
   set count 0
   foreach entry $ordered {
     lassign $entry leaf_name size
-    if {$count > 0 && $count + $size > 20} {
+    if {$count > 0 && $count + $size > 12} {
       lappend shares [list $parent_name $share]
       set share {}
       set count 0
@@ -518,7 +526,9 @@ foreach entry $shares {
     set sum_y [expr {$sum_y + $fy}]
     set farthest [expr {max($farthest, abs($fx - $dx) + abs($fy - $dy))}]
   }
-  set size [expr {[llength $flops] > 8 ? 16 : 8}]
+  # Drive a share of several leaves with a clkbuf_16 as well: a clkbuf_8 on
+  # 7 flops of three leaves, up to 114 um apart, gave 156 ps at tt
+  set size [expr {[llength $flops] > 8 || [llength $leaf_names] > 1 ? 16 : 8}]
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size]
   set index [expr {[llength $eco_clock_cells] + 1}]
   set buffer [odb::dbInst_create $block $master eco_clock_$index]
