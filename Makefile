@@ -341,7 +341,7 @@ $(1)_steps-strip_group: $(CHECKS)/$(1)_strip_group/in/reference.v $(CHECKS)/$(1)
 	@echo "$(1)-strip_group: proving $(2) equal to the RTL, scan_en held at 0"
 	@$$(call equivalence_job,$(CHECKS)/$(1)_strip_group/job.yaml,strip_group,clk ring_clk,scan_en: 0,$(3))
 	$$(call equivalence,$(CHECKS)/$(1)_strip_group) 2>&1 | tee $(abspath $(CHECKS)/$(1)_strip_group/equivalence.log)
-	tclsh scripts/equiv_spares.tcl $(CHECKS)/$(1)_strip_group/report.json $(SG)/spares.tsv
+	$$(call equivalence_spares,$(CHECKS)/$(1)_strip_group,$(SG)/spares.tsv)
 endef
 # The clock tree builder copies clock gates, so the routed netlist's registers
 # may take copies of a gate.

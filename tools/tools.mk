@@ -50,6 +50,10 @@ equivalence_job = printf '%s\n' \
 # $(call equivalence,JOB_FOLDER)
 equivalence = cd $(1) && cd "$$(pwd -P)" && $(EQCHECK) --config job.yaml
 
+# The proof's unpaired registers against a spare list, read from the job's
+# report: $(call equivalence_spares,JOB_FOLDER,SPARE_LIST)
+equivalence_spares = tclsh tools/equiv_spares.tcl $(1)/report.json $(2)
+
 # Simulation: $(call simulate,FILE_LIST,TOP,SEED,EXTRA_WORDS)
 simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS) --build-threads $(THREADS) $(4)
 
