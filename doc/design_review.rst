@@ -602,6 +602,9 @@ spares; one ``conb_1`` drives about 35 tied pins well within its limit; the
 power room after release 1.4 is 1.81 and 2.16 mW in the partition.
 
 The review's finding that the south strip holds the hold repair of the inputs
-as well did not hold on release 1.4's routed top: its strip holds the 1,536
-input buffers and 87 other cells, none of them a delay cell, so six of its
-eight rows hold them.
+as well did not hold on release 1.4's routed top, whose strip held the 1,536
+input buffers and 87 other cells and no hold buffer. It holds on release
+1.5's: with the strip two rows lower, the top's hold repair put 995 buffers
+on the ``disc_hit`` nets there, and the six rows hold 3,439 cells, taps
+included, at 22.6% (44% in the fullest row), with the ``disc_hit`` budgets
+met (least margin +0.052 ns, hold).

@@ -250,7 +250,12 @@ them. Release 1.4's routed top held 2,631 cells in its strip, counted by row
 with ``scripts/strip_cells.tcl``: the 1,536 ``disc_hit`` input buffers and
 87 other cells in rows 0 to 6, 1,120 taps, no delay cell, and row 7, under
 the partitions' old south edge, empty. Rows 4 to 6 held the input buffers at
-20 to 29% of a row each. The first met5 strap stays in the middle of the
+20 to 29% of a row each. In release 1.5's routed top the six rows hold 3,439
+cells, taps included, at 22.6%: the input buffers, 995 hold buffers that the
+top's hold repair put on the ``disc_hit`` nets, three spare groups and the
+other cells, with the fullest row at 44% and the row under the partitions
+empty. The ``disc_hit`` budgets are met at both grades, with a least margin
+of +0.052 ns (hold). The first met5 strap stays in the middle of the
 strip's eight rows, so the straps, which are the top's supply pins, keep
 their tracks, and the partition's feed points are written again from the
 rebuilt top.
@@ -548,13 +553,14 @@ counter write is 5 cycles for each bank without contention (the
 specification, section 'Increment pipeline'). The wire lengths change only the
 timing of each stage.
 
-Release 1.4's stack moves the SRAM rows up with the taller partitions, so
-its loops differ from release 1.0's below. Its layout (run record 22) gives
-these lengths and setup slacks at ss at 12.121 ns (runs/bank_table_82mhz.txt,
-``make bank-table``); every bank writes 5 cycles after the event port in the
-latency run of sign-off's bench check at both grades.
+Release 1.4's stack moved the SRAM rows up with the taller partitions, and
+release 1.5 keeps that stack, so its loops differ from release 1.0's below.
+Release 1.5's layout (run record 24) gives these lengths and setup slacks at
+ss at 12.121 ns (runs/bank_table_82mhz.txt, ``make bank-table``); every bank
+writes 5 cycles after the event port in the latency run of sign-off's bench
+check at both grades.
 
-.. list-table:: Routed wire into each stage of the loop, release 1.4 (um), and the stage's setup slack at 82.5 MHz (ns)
+.. list-table:: Routed wire into each stage of the loop, release 1.5 (um), and the stage's setup slack at 82.5 MHz (ns)
    :header-rows: 1
    :widths: 8 12 12 12 12 12 12 20
 
@@ -567,72 +573,74 @@ latency run of sign-off's bench check at both grades.
      - Loop
      - Least slack (stage)
    * - A0
-     - 1,781
-     - 2,093
-     - 1,200
-     - 76
-     - 1,729
-     - 6,879
-     - 2.481 (queue)
+     - 1,668
+     - 2,215
+     - 1,088
+     - 81
+     - 1,646
+     - 6,698
+     - 1.522 (queue)
    * - A1
-     - 1,634
-     - 909
-     - 254
-     - 86
-     - 1,481
-     - 4,363
-     - 2.807 (write)
+     - 2,029
+     - 890
+     - 509
+     - 173
+     - 1,710
+     - 5,312
+     - 1.956 (write)
    * - A2
-     - 1,782
-     - 1,207
-     - 1,179
-     - 235
-     - 1,409
-     - 5,813
-     - 2.586 (write)
+     - 1,728
+     - 991
+     - 1,372
+     - 121
+     - 1,552
+     - 5,765
+     - 2.148 (write)
    * - A3
-     - 1,184
-     - 1,680
-     - 2,128
-     - 231
-     - 1,310
-     - 6,533
-     - 2.286 (write)
+     - 1,861
+     - 926
+     - 1,940
+     - 112
+     - 1,593
+     - 6,433
+     - 2.139 (queue)
    * - B0
-     - 1,781
-     - 2,028
-     - 1,707
-     - 90
-     - 1,655
-     - 7,261
-     - 2.265 (queue)
+     - 1,668
+     - 1,962
+     - 1,829
+     - 60
+     - 2,006
+     - 7,524
+     - 2.168 (queue)
    * - B1
-     - 1,634
-     - 745
-     - 829
-     - 43
-     - 1,306
-     - 4,557
-     - 2.674 (write)
+     - 2,029
+     - 794
+     - 824
+     - 83
+     - 1,530
+     - 5,261
+     - 2.740 (queue)
    * - B2
-     - 1,782
-     - 1,022
-     - 1,457
-     - 219
-     - 1,297
-     - 5,778
-     - 2.583 (write)
+     - 1,728
+     - 838
+     - 1,560
+     - 164
+     - 1,133
+     - 5,425
+     - 2.929 (write)
    * - B3
-     - 1,184
-     - 1,680
-     - 2,310
-     - 224
-     - 1,178
-     - 6,576
-     - 3.225 (write)
+     - 1,861
+     - 2,065
+     - 2,493
+     - 121
+     - 1,203
+     - 7,743
+     - 2.336 (queue)
 
-The longest loop is B0's (7.3 mm), then A0's and B3's. The release 1.0
-tables below keep their figures.
+The longest loops are B3's (7.7 mm) and B0's (7.5 mm). They differ from
+release 1.4's (B0 7,261 um, B3 6,576 um there) because the top was placed
+and routed again on the partition of release 1.5. The release 1.0 tables
+below keep their figures.
 
 .. list-table:: Routed wire into each stage of the loop (um)
    :header-rows: 1

@@ -291,6 +291,56 @@ did not reach that figure. The record of each run gives the cause and fix.
      - 0
      - 865 cells added (863 by sign-off), 4 removed, 3 resized, 0 moved;
        135.04 / 144.68 mW
+   * - 30
+     - strip_group, 443bb75
+     - routed with 16 spare groups, sign-off PASS at both grades
+     - +0.491 (75 MHz), +0.064
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 257,750 um2 of cells, 49.90% after repair, 262 rows
+   * - 31
+     - count_core ECO, f99fc82
+     - ECO on the top with spare groups, flat timing
+     - +0.383 (82.5 MHz, flow)
+     - 0
+     - +0.040
+     - \-
+     - 0
+     - flat spread 0.783 ns over the 0.7 ns cap
+   * - 32
+     - count_core ECO, 71976e3
+     - ECO, route of round 5
+     - +0.242 (82.5 MHz, flow)
+     - 0
+     - +0.105
+     - \-
+     - 259
+     - stopped with routing violations
+   * - 33
+     - count_core ECO, 00880d5
+     - ECO, sign-off at 75 MHz
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - clock-pin slew 162.93 ps on 14 pins
+   * - 34
+     - count_core ECO, 09504fc
+     - release 1.1 top and ECO with 27 spare groups, sign-off PASS at both
+       grades
+     - +1.606 (75 MHz), +0.394
+     - 0
+     - +0.125
+     - 0
+     - 0
+     - 743 cells added (729 by sign-off), 2 removed, 7 resized, 0 moved;
+       135.65 / 145.34 mW
+
+Runs 30 to 34 are release 1.5's (run record 24); the slacks of runs 31 and
+32 are the ECO stage's own, those of runs 30 and 34 sign-off's.
 
 Runs 22 to 25 are release 1.3's (run record 18); run 23's figures come from
 work-tree runs of sign-off's slack and power checks only. Runs 26 to 29 are
@@ -308,7 +358,7 @@ counts what the router left after its passes.
 
 Pictures: count_core_final.png (``make image-count_core TOP_IMAGE_WIDTH=800``, for the
 README) and strip_group_final.png (``make image-strip_group``), both of
-release 1.4's final databases (runs 28 and 29; see below).
+release 1.5's final databases (runs 30 and 34; see below).
 
 Records:
 
@@ -335,10 +385,12 @@ Records:
 - 21_area_by_class.rst: the partition's area by class, release 1.3 against release 1.2, at synthesis, placement and after repair, with the gate table
 - 22_partition_at_50_percent.rst: release 1.4, the gates' leaf buffers, the rows sized from the netlist, the top and the ECO on the taller partition, and the before-and-after tables
 - 23_release_1_4.rst: the release run of release 1.4 from a clean clone
+- 24_spare_cells.rst: release 1.5, the spare groups of both levels, the south strip, the ECO bench's new cases, the work runs of the top and the ECO, and the before-and-after tables
+- 25_release_1_5.rst: the release run of release 1.5 from a clean clone
 
 Picture count_core_eco.png (``make image-count_core_eco``) marks the cells
-that the ECO of run 29 added. strip_group_gates.png (``make image-strip_group``)
-marks the clock gates of run 28 in red, their leaf and cluster buffers in
-green and the flops on their outputs in blue, and strip_group_final.png is
-run 28's final database. count_core_final.png is the release 1.1 top of run
-29's start.
+that the ECO of run 34 added. strip_group_gates.png (``make image-strip_group``)
+marks the clock gates of run 30 in red, their leaf and cluster buffers in
+green and the flops on their outputs in blue, strip_group_spares.png marks
+run 30's spare groups in red, and strip_group_final.png is run 30's final
+database. count_core_final.png is the release 1.1 top of run 34's start.

@@ -41,38 +41,38 @@ count_core_eco,bench_incr_per_cycle,4
 count_core_eco,bench_lost_counts,0
 count_core_eco,bench_readout_cycles,1536
 count_core_eco,bench_saturated_increments,8
-count_core_eco,cell_area_um2,162830
+count_core_eco,cell_area_um2,169594
 count_core_eco,core_area_um2,6.05011e+06
 count_core_eco,die_area_um2,6.19744e+06
 count_core_eco,excepted_endpoints,1784
 count_core_eco,exceptions,11
-count_core_eco,hold_slack_ns,0.034547
+count_core_eco,hold_slack_ns,0.124512
 count_core_eco,max_delays_ns,149.332
 count_core_eco,period_ns,13.333
-count_core_eco,power_mw,135.043
-count_core_eco,setup_slack_ns,1.96376
-count_core_eco,synth_cells,7898
+count_core_eco,power_mw,135.649
+count_core_eco,setup_slack_ns,1.60575
+count_core_eco,synth_cells,7938
 count_core_eco,timed_endpoints,17803
-count_core_eco,wire_length_um,1.3683e+06
+count_core_eco,wire_length_um,1.36944e+06
 count_core_eco_82mhz,bench_full_load_views,20
 count_core_eco_82mhz,bench_incr_latency_max,5
 count_core_eco_82mhz,bench_incr_per_cycle,4
 count_core_eco_82mhz,bench_lost_counts,0
 count_core_eco_82mhz,bench_readout_cycles,1536
 count_core_eco_82mhz,bench_saturated_increments,8
-count_core_eco_82mhz,cell_area_um2,162830
+count_core_eco_82mhz,cell_area_um2,169594
 count_core_eco_82mhz,core_area_um2,6.05011e+06
 count_core_eco_82mhz,die_area_um2,6.19744e+06
 count_core_eco_82mhz,excepted_endpoints,1784
 count_core_eco_82mhz,exceptions,11
-count_core_eco_82mhz,hold_slack_ns,0.034547
+count_core_eco_82mhz,hold_slack_ns,0.124512
 count_core_eco_82mhz,max_delays_ns,146.302
 count_core_eco_82mhz,period_ns,12.121
-count_core_eco_82mhz,power_mw,144.683
-count_core_eco_82mhz,setup_slack_ns,0.751763
-count_core_eco_82mhz,synth_cells,7898
+count_core_eco_82mhz,power_mw,145.341
+count_core_eco_82mhz,setup_slack_ns,0.393753
+count_core_eco_82mhz,synth_cells,7938
 count_core_eco_82mhz,timed_endpoints,17803
-count_core_eco_82mhz,wire_length_um,1.3683e+06
+count_core_eco_82mhz,wire_length_um,1.36944e+06
 strip_group,bench_full_load_views,20
 strip_group,bench_incr_latency_max,5
 strip_group,bench_incr_per_cycle,4
