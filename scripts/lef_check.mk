@@ -29,9 +29,9 @@ lef_check: $(PARTITION_LEF) $(TOP_LEF)
 	exit $$status
 
 # Table of a level's release from its final layout, named by the commit it was
-# built from
+# built from; the generated tables themselves do not count as a change of it
 lef_table-strip_group lef_table-count_core: lef_table-%: $(PARTITION_LEF) $(TOP_LEF)
-	@origin="release $(LEF_RELEASE_$*), commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes'), make $@"; \
+	@origin="release $(LEF_RELEASE_$*), commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . ':!doc/spares_*.tsv' ':!tests/cases/release_*_lef.tsv' || echo ' with uncommitted changes'), make $@"; \
 	python3 scripts/lef_check.py write $(LEF_$*) $(LEF_TABLE_$*) --note "$(LEF_$*) of $$origin"
 
 # Failing case: a copy of the partition's LEF with one disc_hit pin moved east

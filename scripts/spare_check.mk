@@ -37,12 +37,13 @@ $(eval $(call spare_check_rules,count_core_eco,$(ECO_TOP)/final.odb,$(TOP_BUILD)
 $(eval $(call handoff_copy,spares_strip_group.tsv,$(SPARE_CHECK)/strip_group/spares.tsv,spare_check-strip_group))
 $(eval $(call handoff_copy,spares_count_core.tsv,$(SPARE_CHECK)/$(notdir $(TOP_SIGNOFF))/spares.tsv,spare_check-$(notdir $(TOP_SIGNOFF))))
 
-# Copy the hand-off lists into doc/, named by the commit they were built from
+# Copy the hand-off lists into doc/, named by the commit they were built from;
+# the generated tables themselves do not count as a change of that commit
 .PHONY: spare_lists
 spare_lists: doc/spares_strip_group.tsv doc/spares_count_core.tsv
 
 doc/spares_%.tsv: $(HANDOFF)/spares_%.tsv
-	@origin="commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes')"; \
+	@origin="commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . ':!doc/spares_*.tsv' ':!tests/cases/release_*_lef.tsv' || echo ' with uncommitted changes')"; \
 	{ echo "# Written by make spare_lists from $< of $$origin"; cat $<; } > $@.new && mv $@.new $@
 	@echo "spare_lists: $@, $$(grep -vc '^#' $@) spares"
 
