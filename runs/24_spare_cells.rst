@@ -48,6 +48,50 @@ strip, which release 1.4's top did not need::
 The ``disc_hit`` budgets hold at both grades with a least margin of
 +0.052 ns (hold, ``u_sg0/disc_hit[47]``), against +0.067 ns in release 1.4.
 
+ECO bench
+---------
+
+The bench's new cases live in the ECO patch's bench hunks, written again on
+the new bench; its RTL hunks are those of release 1.4, as this comparison of
+the two patches shows (it printed ``RTL hunks identical``, 420 lines)::
+
+    cmp <(git show be1269c:eco/saturation_count.patch | awk '/^diff /{rtl = ($3 ~ /^a\/rtl\//)} rtl') \
+        <(awk '/^diff /{rtl = ($3 ~ /^a\/rtl\//)} rtl' eco/saturation_count.patch) && echo "RTL hunks identical"
+
+The ``saturation`` run gives its two hot words 98,304 samples each, 32,769
+past saturation, so a view loses 65,538 increments; the field must read
+65,535 and the next view, without loss, 0. The twelfth run calls its
+four-lane drain case for set B and for set A, each saturating four words at
+one edge, and the field must read 8. ``make eco_fault`` passed in 74 s: the
+copy whose count wraps read 2 against 65,535, and the copy that leaves
+bank A2's flag out of the count read 6 against 8. The released bench
+passed both copies. Run times under sign-off's bench check, one run at a
+time, on a loaded machine (about 30% apart between repeats):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Run
+     - Release 1.4 (s)
+     - Release 1.5 (s)
+   * - ``saturation``
+     - 10.8
+     - 17.2
+   * - ``ring_length+four_lanes+drain+forwarding+views+field_resets``
+     - 49.1
+     - 62.9
+   * - the other ten runs
+     - 41.1
+     - 41.6
+   * - all twelve
+     - 101.0
+     - 121.7
+
+Sign-off's own bench check reported 148 s for the twelve runs at 82.5 MHz
+in the work tree's run; its help asks for under 40 s, which release 1.4's
+bench missed as well.
+
 Partition
 ---------
 
@@ -128,7 +172,7 @@ Top and ECO
      - 155.84 ps at tt on 7 pins
      - a ``clkbuf_8`` drove 7 flops of three leaves up to 114 um apart; a
        share of several leaves now takes a ``clkbuf_16``
-   * - FINALCOMMIT
+   * - 09504fc
      - final
      - none
      -
@@ -176,9 +220,16 @@ Power is sign-off's at its workload, typical corner.
    * - partition clock tree at 75 / 82.5 MHz
      - 5.40 / 5.89 mW, 720 cells
      - 5.48 / 5.98 mW, 691 cells
+   * - partition units at 75 MHz: window, compare, decision, capture,
+       queues, other registers, spare flops, logic
+     - 3.64, 1.13, 0.78, 0.25, 0.26 mW (others not recorded)
+     - 3.64, 1.13, 0.78, 0.25, 0.26, 0.45, 0.00, 0.99 mW
    * - core power at 75 / 82.5 MHz
      - 135.04 / 144.68 mW
      - 135.65 / 145.34 mW
+   * - top's own registers, clock tree, logic at 75 / 82.5 MHz
+     - not recorded
+     - 7.22, 6.66, 4.47 / 7.92, 7.30, 4.87 mW
    * - partition clk leaves after the tree, ss; ff (spread)
      - 1.951 to 2.332 ns (0.381 ns); 0.770 to 0.931 ns (0.161 ns)
      - 1.976 to 2.348 ns (0.373 ns); 0.779 to 0.945 ns (0.166 ns)
