@@ -338,8 +338,18 @@ did not reach that figure. The record of each run gives the cause and fix.
      - 0
      - 743 cells added (729 by sign-off), 2 removed, 7 resized, 0 moved;
        135.65 / 145.34 mW
+   * - 35
+     - both levels, f78a9c9
+     - release run from a clean clone, SIGNOFF PASS at both levels and
+       grades, 25 own checks
+     - +1.606 (75 MHz), +0.394
+     - 0
+     - +0.125
+     - 0
+     - 0
+     - layouts byte for byte those of runs 30 and 34
 
-Runs 30 to 34 are release 1.5's (run record 24); the slacks of runs 31 and
+Runs 30 to 35 are release 1.5's (run records 24 and 25); the slacks of runs 31 and
 32 are the ECO stage's own, those of runs 30 and 34 sign-off's.
 
 Runs 22 to 25 are release 1.3's (run record 18); run 23's figures come from
