@@ -65,7 +65,15 @@ passing.
 CI
 --
 
-CIRESULT
+``.ci/run`` in a clean clone of commit 9003c17 (which differs from f78a9c9
+only in records and documents), with an empty HOME, alone on 8 of the
+machine's cores (``taskset -c 0-7``), after the release run: all 18 checks
+passed, none open, in 1,303 s (21.7 minutes, 142.8 minutes of CPU), within
+the 30 minutes that the job asks. The partition's function checks took
+880 s and the top's 1,299 s, against 847 and 1,213 s in release 1.4's CI,
+since the ECO bench's runs grew; the flow's checks, now with the
+partition's spare check and the ECO bench's failing copies, ran in the
+top's mutant tail and ended before it (runs/ci_release_1.5.txt).
 
 Not checked
 -----------
