@@ -356,7 +356,7 @@ Port timing
      - ``ring_clk``
      - 0 to 20 ns
      - ``sky130_fd_sc_hd__buf_4``, 10 fF
-   * - every port in ``shift``
+   * - every other port in ``shift``
      - ``clk`` or ``ring_clk``
      - 0 to 10 ns
      - as in ``func``

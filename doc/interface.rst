@@ -278,6 +278,7 @@ at an edge where valid and ready are both 1. Valid and data change only at a
 transfer or while valid is 0, so an offered item is never withdrawn. Ready
 can change at any edge. ``evt_ready`` is 0 while ``run`` is 0, and ``rd_valid``
 is 0 during the core reset and the clear. ``rd_last`` is 1 only with word 1535.
+``rd_data`` and ``rd_last`` have meaning only while ``rd_valid`` is 1.
 
 Register ring
 -------------
@@ -390,9 +391,9 @@ Status reads
 
 A status handshake refreshes each node's status copy from the core's counters,
 and an update loads the copy as it stood before the update's edge. An update
-therefore reads each counter as it stood at one ``clk`` edge, which lies within
-the 16 ``ring_clk`` cycles before the update and ahead of the third
-``ring_clk`` edge before it. A change is never read at the first three
+therefore reads each counter's value from just before one ``clk`` edge, which
+lies within the 16 ``ring_clk`` cycles before the update and ahead of the
+third ``ring_clk`` edge before it. A change is never read at the first three
 ``ring_clk`` edges after it, and is always read from 16 cycles after it. In
 between you can read the old or the new value.
 
@@ -411,9 +412,9 @@ section hold in ``func``.
        the reset cut a status transfer. From edge 6, 0 until a counter first
        changes after the clear. Edges 4 and 5 read either.
    * - ``ring_rst_n`` alone
-     - 0 from the fall to edge 5. At edges 7 to 11, the counts as they stood
-       at one ``clk`` edge between 16 ``ring_clk`` cycles before the fall and
-       the fourth ``clk`` edge after it. Edge 6 reads 0 or that word, and
+     - 0 from the fall to edge 5. At edges 7 to 11, each counter's value from
+       just before one ``clk`` edge between 16 ``ring_clk`` cycles before the
+       fall and the fourth ``clk`` edge after it. Edge 6 reads 0 or that word, and
        edges 12 to 15 that word or a newer one. From edge 16 the rule above
        holds.
    * - Both, low at once
@@ -489,7 +490,8 @@ seen only at readout, and the testbench compares the counts of each view.
    * - Trigger sampled at the edge where the readout finishes
      - Not held, it acts at once.
    * - Second trigger while one is held
-     - Dropped, and the dropped-trigger counter adds one.
+     - Dropped, also when it is sampled at the edge where the held one acts,
+       and the dropped-trigger counter adds one.
    * - Event accepted at the trigger's boundary
      - VOQ writes up to edge t+1 count in the old view, from t+2 in the new.
    * - Readout zero writes and increments

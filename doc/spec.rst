@@ -160,8 +160,8 @@ stage on ``clk``. A sample taken at edge n passes these stages.
    * - n+W+2
      - pending slot
      - keep bit looked up in the bin map per channel. A kept event sets its
-       slot. A discarded one is counted, and the discarded-event counter
-       shows it from edge n+W+4.
+       slot. A discarded or lost event is counted, and its counter shows it
+       from edge n+W+4.
    * - n+W+3
      - strip FIFO
      - per strip, the lowest-segment pending event moves in if there is room,
