@@ -429,6 +429,7 @@ FORCE:
 -include scripts/lef_check.mk
 -include scripts/gate_proof.mk
 -include scripts/valid_reset.mk
+-include scripts/status_hold.mk
 -include scripts/eco_fault.mk
 
 # Flat timing of both levels, each mode at ss and ff, with the clock caps

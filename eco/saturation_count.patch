@@ -627,8 +627,8 @@ diff -ruN a/tb/count_core_tb.sv b/tb/count_core_tb.sv
        end
        ring_read_status("after the saturation view");
      endtask
-@@ -2582,6 +2606,382 @@
-       ring_read_status("in shift mode");
+@@ -2732,6 +2756,381 @@
+       ring_read_status("after the scan shift");
      endtask
  
 +    // Hot word of each lane, one partition per lane: clean level 1 in lanes 0 and 1, merged
@@ -798,9 +798,8 @@ diff -ruN a/tb/count_core_tb.sv b/tb/count_core_tb.sv
 +      ring_ops.delete();
 +      status_read_now(update_time, seen);
 +      edge_number = ring_edge_after(release_time, update_time);
-+      // A status transfer that the reset cuts leaves the copy at 0, as the interface allows
-+      check("saturated field after resets", edge_number == 2 &&
-+            ((status_within(seen, held, held) && seen[SATURATED_FIELD] == expected) || status_within(seen, zero, zero)),
++      check("saturated field after resets", edge_number == 2 && status_within(seen, held, held) &&
++            seen[SATURATED_FIELD] == expected,
 +            $sformatf("rst_n alone, update at ring_clk edge %0d: %s, before the reset %s", edge_number,
 +                      status_text(seen), status_text(held)));
 +      $display("[edge %0d] rst_n alone, update at ring_clk edge %0d after it rises: %s (before the reset %s)",
@@ -809,7 +808,7 @@ diff -ruN a/tb/count_core_tb.sv b/tb/count_core_tb.sv
 +      // The next update, after the shifts of the read, also restores the configuration
 +      status_read_now(update_time, seen);
 +      edge_number = ring_edge_after(release_time, update_time);
-+      check("saturated field after resets", edge_number >= 6 && status_within(seen, zero, zero),
++      check("saturated field after resets", edge_number >= 7 && status_within(seen, zero, zero),
 +            $sformatf("rst_n alone, update at ring_clk edge %0d: %s", edge_number, status_text(seen)));
 +      $display("[edge %0d] rst_n alone, update at ring_clk edge %0d after it rises: %s", current_edge, edge_number,
 +               status_text(seen));
@@ -1010,7 +1009,7 @@ diff -ruN a/tb/count_core_tb.sv b/tb/count_core_tb.sv
      task run_test();
        case (test_name)
          "workload": test_workload();
-@@ -2595,6 +2995,7 @@
+@@ -2745,6 +3144,7 @@
          "reset_both": test_reset_both();
          "channels": test_channels();
          "shift_mode": test_shift_mode();

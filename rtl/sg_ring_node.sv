@@ -133,6 +133,8 @@ module sg_ring_node (
   end
 
   // Keep the held word while a transfer runs
-  assert property (@(posedge ring_clk) disable iff (!transfer_rst_n) config_request |=> $stable(config_hold));
+  // Scan shift opens the gate, and nothing is promised while the chains shift.
+  assert property (@(posedge ring_clk) disable iff (!transfer_rst_n || scan_en)
+    config_request |=> $stable(config_hold));
 
 endmodule

@@ -12,7 +12,9 @@ module sg_status_sync (
 );
 
   logic acknowledge_sync;
+  logic request_low;
   logic idle;
+  logic request_next;
   logic status_clk;
 
   // Synchronise the acknowledge
@@ -24,15 +26,20 @@ module sg_status_sync (
   );
 
   // Start a new transfer whenever idle
-  assign idle = ~status_request & ~acknowledge_sync;
+  // Idle takes the request from request_low, which the core reset clears,
+  // not from the request itself. A reset then closes the gate below instead
+  // of opening it, so the held word keeps its counts while the ring side may
+  // still copy it, and the first transfer starts one edge after the release.
+  assign idle = request_low & ~acknowledge_sync;
+  assign request_next = idle | (status_request & ~acknowledge_sync);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_request <= 1'b0;
-    end else if (idle) begin
-      status_request <= 1'b1;
-    end else if (acknowledge_sync) begin
-      status_request <= 1'b0;
+      request_low <= 1'b0;
+    end else begin
+      status_request <= request_next;
+      request_low <= ~request_next;
     end
   end
 

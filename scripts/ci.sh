@@ -128,6 +128,10 @@ flow_steps=(
   # on a copy without one valid bit's reset
   "valid_reset-strip_group make valid_reset-strip_group"
 
+  # The held status words of both levels under the core reset, and the same
+  # bench failing on release 1.5's hold enable
+  "status_hold make status_hold"
+
   # The ECO bench's field cases failing on faulty copies of the ECO's RTL
   "eco_fault make eco_fault"
 

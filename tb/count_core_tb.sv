@@ -2050,7 +2050,7 @@ module count_core_tb;
       config_word_t x [PARTITIONS];
       config_word_t z [PARTITIONS];
       int readout_number;
-      watchdog_ns = 2.0 * clk_half * 150000.0;
+      watchdog_ns = 2.0 * clk_half * 180000.0;
       require("readout words");
       require("readout start edge");
       require("rd_valid low in reset");
@@ -2064,6 +2064,7 @@ module count_core_tb;
       require("status read after rst_n");
       require("status read early after ring_rst_n");
       require("status read after ring_rst_n at each phase");
+      require("status read after rst_n at each phase");
       for (int p = 0; p < PARTITIONS; p++) begin
         x[p] = image_x();
         z[p] = image_z();
@@ -2250,6 +2251,11 @@ module count_core_tb;
       update_time = ring_mark_time + ring_half;
       if (ring_marks == marks)
         fail("status read: the update did not go out");
+      status_shift_out(seen);
+    endtask
+
+    // Shift the fields that the last update loaded out, and the configuration image back in
+    task status_shift_out(output status_t seen);
       ring_reads.delete();
       ring_recording = 1;
       ring_queue_image(ring_words);
@@ -2379,6 +2385,106 @@ module count_core_tb;
       ring_queue_update();
       ring_queue_idle(16);
       wait_applied();
+    endtask
+
+    // Status reads after core resets at eight phases of the status refresh. A core reset
+    // restarts the refresh, so resets GAP + i ring_clk edges after the previous release
+    // cover every phase of a round trip of up to 8 cycles, among them the resets that fall
+    // after the ring side has seen the request and before it copies the held word.
+    task status_after_core_resets(real first_release);
+      localparam int PHASES = 8;
+      localparam int GAP = RING_BITS + 160;
+      localparam int ROUNDS = 24;
+      status_t seen;
+      status_t held;
+      real update_time;
+      real fall_time;
+      real release_time = first_release;
+      int edge_number;
+      int marks;
+      int kept = 0;
+      for (int i = 0; i < PHASES; i++) begin
+        int edges_left;
+        int position = i % 4;
+        int s;
+        int t;
+        bit counted;
+        string update_text;
+
+        // Restore the discard image that the last read shifted back in
+        wait_clear();
+        ring_queue_update();
+        ring_queue_idle(16);
+        wait_applied();
+
+        // Lose events on one strip of each partition, each strip on its own lane
+        s = current_edge + 4;
+        for (int r = 0; r < ROUNDS; r++)
+          for (int p = 0; p < PARTITIONS; p++)
+            for (int g = 0; g < SEGMENTS; g += 2)
+              add_hit(s + 4 * r, place(p, p, g), 3);
+        wait_until_edge(s + 4 * ROUNDS + 20);
+
+        // Discard events, then flip the view and drop a trigger
+        stop_traffic = 0;
+        fork
+          discard_stream();
+        join_none
+        wait_ring(20);
+        stop_traffic = 1;
+        wait_edges(4);
+        t = current_edge + 4;
+        schedule_trigger(t);
+        schedule_trigger(t + 4);
+        schedule_trigger(t + 8);
+        wait_ring(24);
+        model_status(held);
+        counted = held[2 * PARTITIONS] != 0 && held[2 * PARTITIONS + 1] != 0;
+        for (int p = 0; p < PARTITIONS; p++)
+          if (held[2 * p] == 0 || held[2 * p + 1] == 0)
+            counted = 0;
+
+        // Assert rst_n 1 ns after the phase's ring_clk edge, with the update queued for the
+        // fourth edge after the fall, while rst_n is low, or for edge 1, 2 or 3 after the release
+        edges_left = GAP + i - ring_edge_after(release_time, $realtime);
+        if (edges_left < 20)
+          fail($sformatf("core reset at phase %0d: only %0d ring_clk edges left", i, edges_left));
+        repeat (edges_left)
+          @(posedge ring_clk);
+        #1;
+        rst_n = 1'b0;
+        fall_time = $realtime;
+        hit_schedule.delete();
+        trigger_schedule.delete();
+        marks = ring_marks;
+        ring_ops.delete();
+        ring_queue_idle(3 + position);
+        ring_queue_update();
+        ring_queue_idle(2);
+        #(200.0);
+        @(negedge ring_clk);
+        #1;
+        rst_n = 1'b1;
+        release_time = $realtime;
+        ring_wait();
+        update_time = ring_mark_time + ring_half;
+        if (ring_marks == marks)
+          fail($sformatf("core reset at phase %0d: the update did not go out", i));
+        status_shift_out(seen);
+        edge_number = ring_edge_after(release_time, update_time);
+        update_text = (position == 0) ? "while rst_n is low" :
+                      $sformatf("at ring_clk edge %0d after the release", edge_number);
+        if (status_within(seen, held, held))
+          kept++;
+        check("status read after rst_n at each phase",
+              counted && edge_number == position && update_time > fall_time && status_within(seen, held, held),
+              $sformatf("phase %0d, update %s: %s, before the fall %s", i, update_text, status_text(seen),
+                        status_text(held)));
+        $display("[edge %0d] rst_n at phase %0d of the refresh for %0.1f ns, update %s: %s (before the fall: %s)",
+                 current_edge, i, release_time - fall_time, update_text, status_text(seen), status_text(held));
+      end
+      $display("[edge %0d] rst_n at %0d phases of the refresh: %0d reads gave the counts from before the fall",
+               current_edge, PHASES, kept);
     endtask
 
     task status_near_changes();
@@ -2519,17 +2625,18 @@ module count_core_tb;
       rst_n = 1'b1;
       release_time = $realtime;
 
-      // Update at the sixth ring_clk edge after the release
+      // Update at the seventh ring_clk edge after the release
       ring_ops.delete();
-      ring_queue_idle(4);
+      ring_queue_idle(5);
       status_read_now(update_time, seen);
       edge_number = ring_edge_after(release_time, update_time);
-      check("status read after rst_n", edge_number == 6 && status_within(seen, low, low) && held[1] != 0,
+      check("status read after rst_n", edge_number == 7 && status_within(seen, low, low) && held[1] != 0,
             $sformatf("update at ring_clk edge %0d after the release: %s, before the reset %s", edge_number,
                       status_text(seen), status_text(held)));
       $display("[edge %0d] rst_n alone, update at ring_clk edge %0d after it rises: %s (before the reset %s)",
                current_edge, edge_number, status_text(seen), status_text(held));
       status_recording = 0;
+      status_after_core_resets(release_time);
       allow_unsettled = 0;
       wait_clear();
       ring_queue_update();
@@ -2538,13 +2645,13 @@ module count_core_tb;
     endtask
 
     // Shift mode: 40 ns clk, reset synchronisers bypassed, and each update followed at
-    // once by the shifts of the next image
+    // once by the shifts of the next image, then ring traffic while the scan chains shift
     task test_shift_mode();
       config_word_t x [PARTITIONS];
       config_word_t z [PARTITIONS];
       int readout_number;
       int marks;
-      watchdog_ns = 2.0 * clk_half * 12000.0;
+      watchdog_ns = 2.0 * clk_half * 16000.0;
       require("readout words");
       require("readout start edge");
       require("directed expectations");
@@ -2580,6 +2687,49 @@ module count_core_tb;
         ring_wait();
       end
       ring_read_status("in shift mode");
+
+      // Update and shift the ring while the scan chains shift
+      // Nothing is promised while scan_en is 1, and on a netlist every chain then shifts
+      // from scan_in at 0, so the checks rest until both resets have acted.
+      ring_wait();
+      @(negedge clk);
+      judging = 0;
+      scan_en = 1'b1;
+      for (int r = 0; r < 4; r++) begin
+        ring_queue_update();
+        for (int s = 0; s < 10; s++)
+          ring_queue_shift((r + s) % 2 == 0);
+        ring_queue_idle(2);
+      end
+      ring_wait();
+      wait_edges(4);
+      @(negedge clk);
+      scan_en = 1'b0;
+      $display("[edge %0d] scan_en high for 4 ring updates, each followed by 10 shifts of alternating ring_sdi",
+               current_edge);
+
+      // Reset both domains, then configure and count again
+      rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      hit_schedule.delete();
+      trigger_schedule.delete();
+      judging = 1;
+      #(200.0);
+      @(negedge ring_clk);
+      #1;
+      rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+      wait_clear();
+      ring_write(x);
+      $display("[edge %0d] both resets after the scan shift, image X applied", current_edge);
+      discriminator_traffic();
+      end_view(readout_number);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        expect_word(readout_number, place(p, 10 / SEGMENTS, 10 % SEGMENTS), 1, 0, 0,
+                    "masked channel 10 after the scan shift");
+        expect_word(readout_number, place(p, 5, 0), 3, 1, 0, "clean level 0 in its mapped bin after the scan shift");
+      end
+      ring_read_status("after the scan shift");
     endtask
 
     task run_test();
