@@ -102,6 +102,8 @@ help:
 	@echo "make spare_check_fault   the spare check on two faulty partition copies, which must fail"
 	@echo "make spare_lists         copy the hand-off spare lists into doc/"
 	@echo "make eco_fault           the ECO bench's field cases on two faulty copies of the ECO's RTL, which must fail"
+	@echo "make flat_fault          flat timing with one ring_clk register 1 ns late, which must fail"
+	@echo "make status_hold         the held status words under the core reset, on the RTL, the ECO's copy and a faulty copy"
 
 # Stamp a stage's inputs by content, so that it runs again only when they change
 define stamp
@@ -437,12 +439,24 @@ FLAT ?= $(BUILD)/flat
 .PHONY: flat-timing
 flat-timing: $(FLAT)/func.done $(FLAT)/shift.done
 
-$(FLAT)/%.done: $(TOP_SIGNOFF)/final.odb $(TOP_SIGNOFF)/final_ss.spef $(BUILD)/strip_group/final.odb scripts/flat_timing.tcl \
+$(FLAT)/%.done: $(TOP_SIGNOFF)/final.odb $(TOP_SIGNOFF)/final_ss.spef $(BUILD)/strip_group/final.odb $(SG)/final.v scripts/flat_timing.tcl \
     sdc/count_core.sdc sdc/strip_group.sdc
 	@mkdir -p $(FLAT)
 	FLAT_MODE=$* FLAT_OUT=$(FLAT) TOP_LIBS="$(LIB_SLOW) $(SRAM_LIB)" TOP_LIBS_FAST="$(LIB_FAST) $(SRAM_LIB)" \
 	  $(call layout,scripts/flat_timing.tcl,$(FLAT)/$*.log)
 	@touch $@
+
+# Flat timing on a faulty input: one top ring_clk register's clock wire 1 ns
+# late, so the ring_clk skew cap must fail
+.PHONY: flat_fault
+flat_fault: $(TOP_SIGNOFF)/final.odb $(TOP_SIGNOFF)/final_ss.spef $(BUILD)/strip_group/final.odb $(SG)/final.v
+	@mkdir -p $(FLAT)/fault
+	FLAT_MODE=func FLAT_OUT=$(FLAT)/fault FLAT_FAULT=tests/cases/flat_ring_skew_fault.tcl \
+	  TOP_LIBS="$(LIB_SLOW) $(SRAM_LIB)" TOP_LIBS_FAST="$(LIB_FAST) $(SRAM_LIB)" \
+	  $(call layout,scripts/flat_timing.tcl,$(FLAT)/fault/func.log); status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "^flat timing: func FAIL: .*ring_clk spread" $(FLAT)/fault/func.log; then \
+	    echo "flat timing: fails on the late ring_clk register, as it must"; \
+	  else echo "flat timing: did not fail on the ring_clk spread of the fault case"; exit 1; fi
 
 # Hand-off views of both levels, from the routed databases that the sign-off
 # judged, with a manifest of every file
@@ -583,8 +597,8 @@ $(foreach grade,$(GRADES),$(eval $(call grade_rules,$(grade))))
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := lef_check lef_check_fault check-strip_group check_utilisation-strip_group check-count_core check-count_core_eco check-power-sources scan_shift-strip_group scan_shift-count_core xcheck equiv_routed-strip_group \
-    gate_proof-strip_group gate_fault-strip_group valid_reset-strip_group \
-    spare_check-strip_group spare_check-count_core spare_check-count_core_eco spare_check_fault eco_fault \
+    gate_proof-strip_group gate_fault-strip_group valid_reset-strip_group status_hold \
+    spare_check-strip_group spare_check-count_core spare_check-count_core_eco spare_check_fault eco_fault flat_fault \
     $(foreach grade,$(GRADES),$(addsuffix -$(grade),$(GRADE_CHECKS)))
 
 .PHONY: signoff

@@ -41,6 +41,12 @@ set ::clock_tree_built 1
 read_sdc sdc/count_core_$mode.sdc
 set_propagated_clock [all_clocks]
 
+# Apply a faulty input of the check's own fault case
+if {[info exists ::env(FLAT_FAULT)]} {
+  puts "flat timing: fault case $::env(FLAT_FAULT)"
+  source $::env(FLAT_FAULT)
+}
+
 # Report slack at both corners
 set summary $out/flat_${mode}_summary.rpt
 file delete $summary
@@ -79,8 +85,6 @@ foreach corner {ss ff} {
   tee -file $latency_file -append "report_clock_latency -corner $corner -digits 3"
 }
 # Judge slack and the clock caps
-# The skew cap holds for clk, which the front-end latches share. ring_clk has
-# its own tree and is held to the insertion cap only.
 set failures {}
 if {$setup_slack < 0} {
   lappend failures [format "setup %.3f ns" $setup_slack]
@@ -93,12 +97,11 @@ set latency_log [open $latency_file r]
 set latency_text [read $latency_log]
 close $latency_log
 # Every register of both levels takes the rising edge of its clock, so the
-# skew cap holds for clk's rising edge at every register and SRAM clock pin.
-# Behind a clock gate the falling edge arrives earlier than the rising one,
-# and no register uses it; the SRAMs use both edges, so the falling edge is
-# held to the cap at the SRAM clock pins.
-set clocks_seen 0
-set rises_seen 0
+# caps hold for the rising edge of clk and of ring_clk at every register and
+# SRAM clock pin. Behind a clock gate the falling edge arrives earlier than the
+# rising one, and no register uses it; the SRAMs use both edges, so the falling
+# edge of clk is held to the skew cap at the SRAM clock pins.
+set rises_seen [dict create]
 set clock ""
 set corner ""
 set edge ""
@@ -107,22 +110,25 @@ foreach line [split $latency_text "\n"] {
   regexp {^Clock (\S+)} $line -> clock
   regexp {^(rise|fall) -> (rise|fall)\s*$} $line -> edge
   if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\s*$} $line -> early late] && $clock ne ""} {
-    incr clocks_seen
     set spread [expr {$late - $early}]
     puts [format "flat timing: %s %s %s %s edge arrivals %.3f to %.3f ns, spread %.3f ns" $mode $corner $clock $edge $early $late $spread]
     if {$late > $insertion_cap} {
       lappend failures [format "%s insertion %.3f ns over %.1f" $clock $late $insertion_cap]
     }
-    if {$clock eq "clk" && $edge eq "rise"} {
-      incr rises_seen
+    if {$edge eq "rise"} {
+      dict incr rises_seen "$clock $corner"
       if {$spread > $skew_cap} {
-        lappend failures [format "clk spread %.3f ns over %.1f at %s" $spread $skew_cap $corner]
+        lappend failures [format "%s spread %.3f ns over %.1f at %s" $clock $spread $skew_cap $corner]
       }
     }
   }
 }
-if {$clocks_seen == 0 || $rises_seen == 0} {
-  lappend failures "no clock latency line could be read for clk's rising edge"
+foreach clock {clk ring_clk} {
+  foreach corner {ss ff} {
+    if {![dict exists $rises_seen "$clock $corner"]} {
+      lappend failures "no latency line read for the rising edge of $clock at $corner"
+    }
+  }
 }
 set sram_clock_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sky130_sram_*"] -filter "name =~ clk*"]
 if {[llength $sram_clock_pins] == 0} {
