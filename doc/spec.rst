@@ -1449,12 +1449,12 @@ clock power saved by the copies is larger than the 16 rows' 0.5 mW. The
 layout runs of run record 22 give the figures.
 
 The clock tree stage holds the tree to limits derived from the flat room of
-release 1.3, whose flat timing gave an insertion of 5.422 ns against the
-6.0 ns cap and a spread of 0.612 ns against 0.7 ns. The partition's latest
-leaf may take that insertion room less 0.1 ns for routing, and its spread the
-spread room less 0.03 ns, over release 1.3's tree (1.859 to 2.197 ns at ss,
-0.739 to 0.902 ns at ff). These limits replace the 0.2 ns rise target of
-release 1.3, whose miss (0.256 ns) stays recorded in run record 18.
+the last signed-off release. Release 1.5's flat timing gave an insertion of
+5.349 ns against the 6.0 ns cap and a spread of 0.483 ns against 0.7 ns. The
+partition's latest leaf may take that insertion room less 0.1 ns for routing,
+and its spread the spread room less 0.03 ns, over release 1.5's tree (1.976
+to 2.348 ns at ss, 0.779 to 0.945 ns at ff). The flat timing holds the caps
+themselves.
 
 .. list-table:: Clock tree stage limits, clk leaves
    :header-rows: 1
@@ -1464,11 +1464,11 @@ release 1.3, whose miss (0.256 ns) stays recorded in run record 18.
      - Latest leaf
      - Spread
    * - ss
-     - 2.675 ns
-     - 0.396 ns
+     - 2.899 ns
+     - 0.560 ns
    * - ff
-     - 1.380 ns
-     - 0.220 ns
+     - 1.496 ns
+     - 0.353 ns
 
 The stage reports each gate group's cells, register pins, loads, delays,
 leaf buffers and arrivals at ss and ff, and the flow stops on a miss.
@@ -1616,7 +1616,7 @@ A fix takes a group near its logic, cuts the tie of each input it uses and
 routes the new connections. A spare flop's clock pin is joined to the nearest
 leaf of its clock (a ``clkbuf_16`` leaf buffer behind a gate, or the tree's
 leaf), and the ECO checks that leaf's load against the 150 ps clock-pin slew
-limit at tt and the spread against the clock tree stage's limit (0.396 ns at
+limit at tt and the spread against the clock tree stage's limit (0.560 ns at
 ss in the partition) and the flat 0.7 ns. Its scan pins stay tied, so the
 chains keep their lengths. The spare check (``make spare_check-LEVEL``) holds
 each level's final database to this section: every group complete with its

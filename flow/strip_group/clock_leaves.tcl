@@ -6,16 +6,16 @@ set report [file join $level_dir reports clock_leaves_$corner.rpt]
 file mkdir [file dirname $report]
 
 # Insertion and spread limits of the corner
-# Release 1.3's tree gave clk leaves from 1.859 to 2.197 ns at ss (a spread of
-# 0.338 ns) and from 0.739 to 0.902 ns at ff (0.162 ns), and its flat timing an
-# insertion of 5.422 ns against the 6.0 ns cap and a spread of 0.612 ns against
+# Release 1.5's tree gave clk leaves from 1.976 to 2.348 ns at ss (a spread of
+# 0.373 ns) and from 0.779 to 0.945 ns at ff (0.166 ns), and its flat timing an
+# insertion of 5.349 ns against the 6.0 ns cap and a spread of 0.483 ns against
 # 0.7 ns. The partition's latest leaf at ss may take that insertion room less
 # 0.1 ns for routing, and its spread the spread room less 0.03 ns. At ff, where
 # no cap binds, the same rises are allowed.
-set release_latest [dict get {ss 2.197 ff 0.902} $corner]
-set release_spread [dict get {ss 0.338 ff 0.162} $corner]
-set insertion_limit [expr {$release_latest + (6.0 - 5.422) - 0.1}]
-set spread_limit [expr {$release_spread + (0.7 - 0.612) - 0.03}]
+set release_latest [dict get {ss 2.348 ff 0.945} $corner]
+set release_spread [dict get {ss 0.373 ff 0.166} $corner]
+set insertion_limit [expr {$release_latest + (6.0 - 5.349) - 0.1}]
+set spread_limit [expr {$release_spread + (0.7 - 0.483) - 0.03}]
 
 # Read the tree at one corner, so that each arrival is that corner's
 read_liberty [dict get [list ss $::env(LIB_SLOW) ff $::env(LIB_FAST)] $corner]
@@ -93,7 +93,7 @@ set first [expr {min($earliest(free), $earliest(gated))}]
 set last [expr {max($latest(free), $latest(gated))}]
 set spread [expr {$last - $first}]
 lappend lines [format "%-8s %6d %9.3f %9.3f %9s %8.3f" all [expr {$count(free) + $count(gated)}] $first $last - $spread]
-lappend lines [format "against release 1.3: latest %+.3f ns, spread %+.3f ns" \
+lappend lines [format "against release 1.5: latest %+.3f ns, spread %+.3f ns" \
     [expr {$last - $release_latest}] [expr {$spread - $release_spread}]]
 lappend lines [format "limits: latest %.3f ns, spread %.3f ns" $insertion_limit $spread_limit]
 lappend lines "spare flops left out, clock pins tied: $spare_flops"

@@ -84,8 +84,12 @@ set_dont_touch [get_cells {u_config_sync.u_config_gate.u_cell u_status_sync.u_st
     u_ring_node.u_hold_gate.u_cell u_ring_node.u_status_gate.u_cell}]
 set_cts_config -skip_nets $leaf_nets
 puts "clock tree: building"
+# With clkinv_8 and clkinv_16 alone the builder can fail to reach the root of
+# the clk tree (CTS-0900, on the placement of the 1.6 netlist); clkinv_4 gives
+# it the smaller stage that it needs.
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
-    -buf_list {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16} -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_8
+    -buf_list {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16} \
+    -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_8
 report_cts -out_file [file join $report_dir clock_tree_cts.rpt]
 
 # Legalise the tree's cells
