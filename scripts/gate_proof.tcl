@@ -43,7 +43,7 @@ set groups {
                  "ring node hold and status registers, since release 1.0" {}}
 }
 set all_gates 284
-set all_registers 5756
+set all_registers 5757
 
 # Brackets in names are taken literally
 proc literal {name} {

@@ -40,6 +40,31 @@ if {[info exists ::env(SDC_OUT)]} {
     puts -nonewline $stream $constraints
     close $stream
     puts "handoff sdc: wrote $::env(SDC_OUT), library dropped from $count port drivers"
+
+    # Report each port budget's reference register and its clock arrival,
+    # midway between the early and late arrival of the rising edge, per corner
+    set references [dict create]
+    foreach line [split $constraints "\n"] {
+        if {[regexp {^set_(input|output)_delay } $line]
+            && [regexp {\-clock \[get_clocks \{?([^\]\} ]+)\}?\]} $line -> clock]
+            && [regexp {\-reference_pin \[get_pins (\{[^\}]*\}|[^\]\s]+)\]} $line -> pin]} {
+            dict set references [list $clock [string trim $pin "{}"]] 1
+        }
+    }
+    if {![dict size $references]} {
+        error "handoff sdc: no reference pin found in $::env(SDC_OUT)"
+    }
+    foreach reference [dict keys $references] {
+        lassign $reference clock pin
+        foreach corner $corners {
+            with_output_to_variable text [list report_arrival -scene $corner -digits 4 [get_pins $pin]]
+            if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+                error "handoff sdc: no rising arrival of $clock read at $pin ($corner)"
+            }
+            puts [format "handoff sdc: %s reference register %s at %s, clock arrival %.3f ns (early %.3f, late %.3f)" \
+                $clock $pin $corner [expr {($early + $late) / 2.0}] $early $late]
+        }
+    }
 }
 
 # Tabulate slack for each check and corner: the worst, the ten worst paths,

@@ -9,7 +9,7 @@ export TOP_DIR := $(TOP_BUILD)
 export TOP_NETLIST := $(SYNTH_NETLIST_count_core)
 export TOP_SDC := $(SDC_count_core_flow)
 export TOP_MACRO_LEFS := $(TOP_SRAM_LEF) $(TOP_PARTITION_LEF)
-export TOP_LIBS = $(LIB_SLOW) $(SRAM_LIB) $(wildcard $(PARTITION_LIB_SLOW))
+export TOP_LIBS = $(LIB_SLOW) $(SRAM_LIB) $(PARTITION_LIB_SLOW)
 
 # Open tool for the layout picture
 TOP_IMAGE_TOOL = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -78,12 +78,12 @@ $(TOP_BUILD)/count_core_%.png: $(TOP_BUILD)/%.def $(TOP_FLOW)/image.tcl
 # Layout stages after placement
 # Each reads the database of the stage before it and writes its own, and runs
 # again when its stamp changes: $(call top_stage,SCRIPT,DATABASE_READ,DATABASE_WRITTEN,FILES)
-export TOP_LIBS_FAST = $(LIB_FAST) $(SRAM_LIB) $(wildcard $(PARTITION_LIB_FAST))
+export TOP_LIBS_FAST = $(LIB_FAST) $(SRAM_LIB) $(PARTITION_LIB_FAST)
 export TOP_SDC_SHIFT := $(SDC_count_core_shift)
 TOP_STAGE_FILES = $(TOP_SDC) $(TOP_SDC_SHIFT) sdc/count_core.sdc $(TOP_LIBS) $(TOP_LIBS_FAST)
 
 define top_stage
-$(TOP_BUILD)/$(3).inputs: FORCE $(TOP_BUILD)/$(2).odb
+$(TOP_BUILD)/$(3).inputs: FORCE $(TOP_BUILD)/$(2).odb $(PARTITION_LIB_FAST)
 	$$(call stamp,$(TOP_BUILD)/$(2).odb $(TOP_FLOW)/$(1).tcl $(4) $$(TOP_STAGE_FILES),$$(call layout,$(TOP_FLOW)/$(1).tcl,) $$(LAYOUT_SKEW_OPTION))
 
 $(TOP_BUILD)/$(3).odb: $(TOP_BUILD)/$(3).inputs
