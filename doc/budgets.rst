@@ -85,11 +85,12 @@ wire. The minimum delay is 0 unless the table gives another.
      - 4.5 receives
      - 6.4
      - 2.0, top's synchroniser
-     - The core reset release reaches the partitions over the buffered net
-       that also reaches every top flop across the die. Even at ff it arrives
-       more than 1.0 ns after the reference edge, so the 1.0 ns minimum spares
-       the partition a hold delay on the pin. The reset takes the same net in
-       ``shift``.
+     - The core reset release reaches the partitions over a branch of its
+       own, a buffer at the top's synchroniser beside the buffered net that
+       reaches every top flop across the die. The top's flow bounds the
+       branch on both sides, so even at ff it arrives more than 1.0 ns after
+       the reference edge, and the 1.0 ns minimum spares the partition a hold
+       delay on the pin. The reset takes the same branch in ``shift``.
    * - ``ring_sdi``, ``ring_shift``, ``ring_upd``, ``ring_rst_n`` in
      - ``ring_clk``
      - 0 / 30

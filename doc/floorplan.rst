@@ -229,7 +229,11 @@ keeps its order, and the south edge is release 1.0's. The core reset
 ``rst_n`` enters beside ``view_trig`` in the middle band, where release 1.0
 had it, and the ring reset ``ring_rst_n`` with the ring in the south channel;
 moving ``rst_n`` into the channel would keep the west edge's order, but not
-its place in its band. The pin stage derives
+its place in its band. The synchronised core reset reaches the partitions'
+``rst_n`` pins through a ``buf_8`` of their own beside the top's synchroniser
+(``partition_reset``), made after global placement and kept from repair, so
+that the buffering of the net to the top's 2,300 flops does not lie on their
+path. The pin stage derives
 release 1.0's bands from its partition height with the same stack rules and
 stops if the result differs from release 1.0's table or from this floorplan.
 
@@ -534,15 +538,16 @@ last two or three cells (DR-5). The trunk and the branch are placed by the
 layout script, kept from the tree builder and routed at double width and
 spacing on met3 to met5.
 
-Below the centre the tree builder balances the top's 2,298 ``clk`` flops and
+Below the centre the tree builder balances the top's 2,299 ``clk`` flops and
 the 16 SRAM clock pins against the branch, counting each partition's internal
-delay from its timing view, with a skew bound of 0.35 ns. It built 522 buffers
-over both clocks (``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``). ``ring_clk``
-has its own tree in each level.
+delay from its timing view, with a skew bound of 0.35 ns. In release 1.6 it
+built 373 buffers over both clocks (``clkbuf_4``, ``clkbuf_8`` and
+``clkbuf_16``). ``ring_clk`` has its own tree in each level.
 
-Inside a partition an inverter tree with a skew bound of 0.15 ns drives the
-5,357 ``clk`` flops and the 399 ``ring_clk`` flops through 371 cells in all,
-on met3 and met4. The specification, section 'Clocking', gives the
+Inside a partition an inverter tree (``clkinv_4``, ``clkinv_8`` and
+``clkinv_16``) drives the 5,358 ``clk`` flops and the 399 ``ring_clk`` flops
+through 192 cells on met3 and met4, with 224 ``clkbuf_16`` leaf buffers behind
+the larger clock gates. The specification, section 'Clocking', gives the
 insertion delays that these trees reach.
 
 Increment loop

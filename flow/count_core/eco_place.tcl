@@ -375,7 +375,7 @@ proc chain_flops {block chain} {
 # spare groups two moved from chain 4 to chain 5. Each new flop takes its
 # place on the chains behind the nearest start flop of its clock port on a
 # chain that still has room.
-set chain_lengths {4 818 5 792 6 770 7 101}
+set chain_lengths {4 818 5 793 6 770 7 101}
 set chain_room [dict create]
 set chain_of [dict create]
 dict for {chain length} $chain_lengths {

@@ -23,6 +23,15 @@ read_sdc -mode func $::env(ECO_SDC)
 read_sdc -mode shift $::env(TOP_SDC_SHIFT)
 define_scene shift_ss -mode shift -liberty $::env(TOP_LIBS)
 define_scene shift_ff -mode shift -liberty $::env(TOP_LIBS_FAST)
+
+# Hold slews to 0.48 ns, inside the constraints' 0.5 ns
+# Sign-off's extraction read the longest SRAM address net 2.6% slower than this
+# session's (0.512 against 0.499 ns at u_bank_a3's addr1[5]).
+set slew_limit 0.48
+foreach mode {func shift} {
+  set_mode $mode
+  set_max_transition $slew_limit [current_design]
+}
 set_mode func
 set block [ord::get_db_block]
 set reports [file join $eco_dir reports]
@@ -52,9 +61,9 @@ proc route_detail {report} {
   return $violations
 }
 
-# Let the repair buffer a start net that breaks the 0.5 ns slew limit by
-# itself, as a rebuilt start can leave one a few picoseconds over: it keeps
-# its cells and places, and a new buffer takes part of its wire
+# Let the repair buffer a start net that breaks the slew limit by itself, as
+# a rebuilt start can leave one a few picoseconds over: it keeps its cells and
+# places, and a new buffer takes part of its wire
 proc release_slow_start_nets {block start_nets} {
   foreach net [$block getNets] {
     if {[$net isSpecial] || ![dict exists $start_nets [$net getName]]} {
@@ -67,7 +76,7 @@ proc release_slow_start_nets {block start_nets} {
         set slew [expr {max($slew, [get_property $pin slew_max])}]
       }
     }
-    if {$slew > 0.5} {
+    if {$slew > $::slew_limit} {
       $net setDoNotTouch 0
       puts [format "eco route: start net %s switches in %.3f ns, so the repair may buffer it" [$net getName] $slew]
     }
@@ -249,13 +258,13 @@ proc upsize_slow_drivers {block start_cells start_nets limit} {
     }
   }
 
-  # A net that kept its pins is taken only once it breaks the 0.5 ns limit
+  # A net that kept its pins is taken only once it breaks the slew limit
   # itself, since the start has nets close to it
   dict for {name net} $candidates {
     set pins [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
     set net_limit $limit
     if {[dict exists $start_nets $name] && [dict get $start_nets $name] eq $pins} {
-      set net_limit 0.5
+      set net_limit $::slew_limit
     }
     set driver ""
     foreach iterm [$net getITerms] {

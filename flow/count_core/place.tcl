@@ -20,12 +20,77 @@ foreach lib_cell [get_lib_cells */sky130_fd_sc_hd__conb_1] {
 buffer_ports -inputs -outputs
 puts "Buffered the ports"
 
+# Find the driver of the partitions' core reset
+set reset_pin [get_pins -of_objects [get_nets -of_objects [lindex [get_pins u_sg*/rst_n] 0]] -filter "direction == output"]
+set reset_driver_name [get_full_name [get_cells -of_objects $reset_pin]]
+
 # Tie cells beside some cells break the kit's npc.2 rule
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Place globally
 global_placement -timing_driven -routability_driven -density 0.6
 puts "Global placement done"
+
+# Give the partitions' core reset a branch of its own, at the synchroniser
+# The synchronised core reset also reaches some 2,300 top flops, and repair
+# buffers that net in a chain along them. With the partitions' pins on the
+# same net, u_sg0's pin came at the chain's end, 8.4 ns from the synchroniser
+# against the flow's 8.0 ns bound (release 1.5's layout had 5.0 ns). The
+# branch is made after global placement, so that the placement stays that of
+# the netlist, and the cells that global placement put in front of the
+# partitions' pins alone are taken out.
+set block [ord::get_db_block]
+set reset_driver [$block findInst $reset_driver_name]
+set reset_source NULL
+foreach iterm [$reset_driver getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set reset_source [$iterm getNet]
+  }
+}
+set branch [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] partition_reset]
+set branch_net [odb::dbNet_create $block partition_reset]
+[$branch findITerm A] connect $reset_source
+[$branch findITerm X] connect $branch_net
+$branch setLocation {*}[$reset_driver getLocation]
+$branch setPlacementStatus PLACED
+set left_nets {}
+foreach partition {u_sg0 u_sg1 u_sg2 u_sg3} {
+  set iterm [[$block findInst $partition] findITerm rst_n]
+  lappend left_nets [[$iterm getNet] getName]
+  $iterm disconnect
+  $iterm connect $branch_net
+}
+set removed 0
+while {[llength $left_nets] > 0} {
+  set net [$block findNet [lindex $left_nets 0]]
+  set left_nets [lrange $left_nets 1 end]
+  if {$net eq "NULL" || $net eq $reset_source || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver NULL
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > 0 || $driver eq "NULL"} {
+    continue
+  }
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend left_nets [[$iterm getNet] getName]
+    }
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr removed
+}
+global_connect
+set_dont_touch [get_cells partition_reset]
+puts "Buffered the partitions' core reset at $reset_driver_name, $removed cells without loads taken out"
 
 # Repair slew, load and setup timing
 estimate_parasitics -placement
