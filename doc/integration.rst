@@ -472,11 +472,11 @@ synchronisers, and at 0 in operation. ``scan_en`` selects shift. Shift
    * - Ports
      - Clock
      - Releases 1.0 and 1.1
-     - Release 1.2
+     - Release 1.6
    * - ``scan_in[p]``, ``scan_out[p]``, p = 0 to 3
      - ``clk``
      - the ``clk`` chain of partition ``u_sgp``, 5,357 flops
-     - the ``clk`` chain of partition ``u_sgp``, 5,357 flops
+     - the ``clk`` chain of partition ``u_sgp``, 5,358 flops
    * - ``scan_in[4]``, ``scan_out[4]``
      - ``clk``
      - 766 top flops
@@ -484,7 +484,7 @@ synchronisers, and at 0 in operation. ``scan_en`` selects shift. Shift
    * - ``scan_in[5]``, ``scan_out[5]``
      - ``clk``
      - 766 top flops
-     - 792 top flops
+     - 793 top flops
    * - ``scan_in[6]``, ``scan_out[6]``
      - ``clk``
      - 766 top flops
@@ -496,8 +496,10 @@ synchronisers, and at 0 in operation. ``scan_en`` selects shift. Shift
      - 101 top flops, then the ``ring_clk`` chains of ``u_sg0`` to ``u_sg3``
        (399 flops each), 1,697 in all
 
-Chains 4 to 6 hold 2,380 top flops together in release 1.2, 82 more than in
-release 1.1.
+Chains 4 to 6 hold 2,381 top flops together in release 1.6. Releases 1.2 to
+1.5 have 5,357 flops in each partition's ``clk`` chain and 792 in chain 5, and
+the other chains as release 1.6. Release 1.6 adds one flop to the status
+crossing of each level.
 
 The chains are stitched by placement, so their order of flops follows the
 layout. ``make scan_shift-count_core`` shifts a marker through every chain

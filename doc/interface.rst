@@ -408,9 +408,10 @@ section hold in ``func``.
    * - Reset
      - What an update reads
    * - ``rst_n`` alone
-     - At edges 1 to 3, the counts from before ``rst_n`` fell, or 0 where
-       the reset cut a status transfer. From edge 6, 0 until a counter first
-       changes after the clear. Edges 4 and 5 read either.
+     - While ``rst_n`` is low and at edges 1 to 3, the counts from before
+       ``rst_n`` fell, also where the reset cut a status transfer. From edge
+       7, 0 until a counter first changes after the clear. Edges 4 to 6 read
+       either.
    * - ``ring_rst_n`` alone
      - 0 from the fall to edge 5. At edges 7 to 11, each counter's value from
        just before one ``clk`` edge between 16 ``ring_clk`` cycles before the
@@ -421,13 +422,12 @@ section hold in ``func``.
      - 0 from the fall of ``ring_rst_n`` until a counter first changes after
        the clear.
 
-The rules of this section and the table hold unchanged for the
-saturated-increment field of release 1.2. The 0 at edges 1 to 3 after
-``rst_n`` holds for releases 1.0 and 1.1 too. While ``rst_n`` is low the core's
-held status word loads the reset counters, and a transfer that the reset cuts
-before the ring side copies the word brings that 0 across, as the
-specification, section 'Register ring', says of a cut status transfer. The
-release 1.2 testbench found that phase, which the earlier tables left out.
+The rules of this section and the table hold for the saturated-increment
+field of release 1.2 too. While ``rst_n`` is low the core's held status word
+keeps its counts, so a transfer that the reset cuts brings the counts from
+before the reset across. The first transfer after the reset loads the cleared
+counters one ``clk`` edge later than in releases up to 1.5, which read 0 from
+edge 6 and could read 0 at edges 1 to 3 where the reset cut a transfer.
 
 Where requests meet
 -------------------

@@ -579,7 +579,10 @@ four partitions can apply it one cycle apart.
 Status crosses back to each node in the same way, with a held word in the core
 (no reset). Whenever idle, the core loads the current counters and raises the
 request, and the ring side loads its status copy on the rising synchronised
-request. A round trip takes at most 8 ``ring_clk`` cycles (two ring-side
+request. The core side takes idle from a flop that marks the request low and
+that the core reset clears, so the reset closes the held word's gate: the
+word keeps its counts while ``rst_n`` is low, and the first transfer after the
+reset starts at the second ``clk`` edge after the core side's reset releases. A round trip takes at most 8 ``ring_clk`` cycles (two ring-side
 synchronisers of up to three edges, two core responses within one period), so
 the copy is refreshed about every 8 cycles and lags the counters by at most 16
 ``ring_clk`` cycles (800 ns). Every status value you read is that old.
@@ -690,8 +693,12 @@ The configuration crossing behaves as follows under resets (DR-3).
   transfer starts, which the ring logic can do only two ``ring_clk`` edges
   after a release at least 200 ns after the assertion. The core has seen the
   request low within 40 ns.
-* Status crosses the same way, so a cut status transfer leaves an old or new
-  copy, refreshed within 16 ``ring_clk`` cycles.
+* A core reset during a status transfer leaves the status copies with the
+  counts from before the reset. It clears the core's request, and the ring
+  side still copies a word whose request it has synchronised, but the held
+  word does not change until the next transfer starts. A ring reset during a
+  status transfer leaves an old or new copy, refreshed within 16 ``ring_clk``
+  cycles.
 
 Window-length change
 --------------------
@@ -1052,23 +1059,29 @@ own clock, next to the nearest flop of that clock. The 32 ``ring_clk`` flops
 of the top node's status copy and shift register join chain 7. The 82 ``clk``
 flops join chains 4 to 6: the 8 flags, each set's 3-bit flag number, its
 16-bit count and pending carry, the 2 bits of the delayed release, the 16-bit
-field and 16 bits of the status held word. Chains 4 to 6 then hold 2,380 top
+field and 16 bits of the status held word. Chains 4 to 6 then hold 2,381 top
 flops together.
 
-.. list-table:: Scan chains
+Release 1.6 adds the core side's ``request_low`` flop to the status crossing
+of each level, so each partition's ``clk`` chain and the top's chain 5 hold one
+flop more than in releases 1.2 to 1.5 (5,357 and 792 flops). Releases 1.0 and
+1.1 have 5,357 flops in each partition's ``clk`` chain, 766 in each of chains
+4 to 6 and 1,665 in chain 7.
+
+.. list-table:: Scan chains of release 1.6
    :header-rows: 1
    :widths: 16 10 12 31 31
 
    * - Level
      - Chain
      - Clock
-     - Releases 1.0 and 1.1
-     - Release 1.2
+     - Top before the ECO
+     - Top after the ECO
    * - ``strip_group``
      - 0
      - ``clk``
-     - 5,357 flops
-     - 5,357 flops
+     - 5,358 flops
+     - 5,358 flops
    * - ``strip_group``
      - 1
      - ``ring_clk``
@@ -1087,8 +1100,8 @@ flops together.
    * - ``count_core``
      - 5
      - ``clk``
-     - 766 top flops
-     - 792 top flops
+     - 767 top flops
+     - 793 top flops
    * - ``count_core``
      - 6
      - ``clk``
@@ -1153,13 +1166,15 @@ on the RTL of release 1.1.
        transfer
    * - ``reset_both``
      - both resets from a random start, each reset in activity, both across a
-       transfer, status reads near counter changes and resets
+       transfer, status reads near counter changes and resets, and ``rst_n``
+       alone at eight phases of a status round trip
    * - ``channels``
      - every channel masked, discarded at an odd and an even level, and
        counted
    * - ``shift_mode``
      - ``shift`` clocks with the synchronisers bypassed, a ring shift from the
-       edge after each update
+       edge after each update, and ring updates and shifts while ``scan_en``
+       is 1, with both resets and a new configuration after them
    * - ``ring_length+four_lanes+drain+forwarding+views+field_resets``
      - release 1.2 only: the ring length found as the integration notes say, a
        configuration at 828 bits, four lanes saturating at one edge in the
@@ -1172,7 +1187,17 @@ The status reads of ``reset_both`` run under a stream of discarded events and
 check the rules of the interface description, section 'Status reads'. Two
 reads fall while the counters change. One read follows each reset: an update at
 edge 8 after ``ring_rst_n`` alone, at edge 8 after ``rst_n`` asserted inside
-``ring_rst_n``, and at edge 6 after ``rst_n`` alone.
+``ring_rst_n``, and at edge 7 after ``rst_n`` alone. With every field
+non-zero, ``rst_n`` alone is also asserted at eight phases of a status round
+trip, among them a fall between the ``ring_clk`` edge at which the ring side
+has synchronised the request and its copy edge, and each read while ``rst_n``
+is low or at edges 1 to 3 after it must give the counts from before the fall.
+Zero-delay simulation cannot show a copy that takes a changing word, so
+``make status_hold`` drives both levels' status crossings alone behind the
+top's reset synchroniser and asserts ``rst_n`` at 400 offsets 1.3 ns apart:
+the held word must not change between the edge at which the ring side's
+synchronised request rises and its copy edge. It runs on the RTL, on the
+ECO's copy and on a copy with release 1.5's hold enable, which it must fail.
 
 The held configuration word must stay stable until the acknowledge returns. In
 ``func`` the core loads it at the third or fourth ``clk`` edge after the
@@ -1181,7 +1206,10 @@ at the third edge, within 40 ns and before the next ``ring_clk`` edge, and a
 held word that followed the shift register would show at no port. The
 ``shift_mode`` run gives ``clk`` its 40 ns period, where the core loads the
 word 80 to 120 ns after the update, and shifts the next image in from the
-``ring_clk`` edge after each update.
+``ring_clk`` edge after each update. While ``scan_en`` is 1
+the gates are open and the held word follows the shift register, so the ring
+node's assertion on the held word is disabled then, and nothing is checked
+until ``scan_en`` is 0 and both resets have acted.
 
 The status reads of ``reset_both`` also reset the ring at each of the eight
 phases of a status round trip and read at edge 8, and once more at edge 5 with
