@@ -147,8 +147,9 @@ foreach corner {ss ff} {
     set late [expr {max($late, $pin_late)}]
   }
   if {[llength $sram_clock_pins] > 0 && $late >= $early} {
-    puts [format "flat timing: %s %s clk falling edge at the %d SRAM clock pins, spread %.3f ns" \
-      $mode $corner [llength $sram_clock_pins] [expr {$late - $early}]]
+    set fall_edge [expr {[get_property [get_clocks clk] period] / 2.0}]
+    puts [format "flat timing: %s %s clk falling edge at the %d SRAM clock pins, %.3f to %.3f ns after the edge, spread %.3f ns" \
+      $mode $corner [llength $sram_clock_pins] [expr {$early - $fall_edge}] [expr {$late - $fall_edge}] [expr {$late - $early}]]
     if {$late - $early > $skew_cap} {
       lappend failures [format "SRAM falling-edge spread %.3f ns over %.1f at %s" [expr {$late - $early}] $skew_cap $corner]
     }
