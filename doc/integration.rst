@@ -293,7 +293,7 @@ Clock
 ``clk`` enters at the west pin and reaches every flop and SRAM clock pin of
 both levels through the block's own tree.
 
-.. list-table:: Clock arrival after the ``clk`` pin, flat timing without derates, release 1.0
+.. list-table:: Clock arrival after the clock pin, flat timing without derates, release 1.6
    :header-rows: 1
    :widths: 40 30 30
 
@@ -301,30 +301,43 @@ both levels through the block's own tree.
      - ss
      - ff
    * - every ``clk`` flop and SRAM clock pin, rising edge
-     - 4.633 to 4.949 ns
-     - 1.721 to 1.869 ns
-   * - the same pins, falling edge
-     - 4.533 to 4.843 ns
-     - 1.694 to 1.853 ns
-   * - every ``ring_clk`` flop
-     - 3.252 to 3.582 ns
-     - 1.250 to 1.309 ns
+     - 4.978 to 5.611 ns
+     - 1.848 to 2.034 ns
+   * - the SRAM clock pins, falling edge, after the falling edge of ``clk``
+     - 4.907 to 5.160 ns
+     - 1.828 to 1.931 ns
+   * - every ``ring_clk`` flop, rising edge
+     - 3.698 to 3.846 ns
+     - 1.343 to 1.434 ns
 
-On the 82.5 MHz layout the ``clk`` flops and SRAM clock pins see at most
-5.493 ns at ss, with a spread of 0.370 ns (``make flat-timing-82mhz``). In
-release 1.3 their rising edge arrives from 4.810 to 5.422 ns at ss and from
-1.787 to 1.993 ns at ff. Behind the partitions' clock gates the falling edge
-arrives earlier (from 4.571 ns at ss), which no register uses; at the SRAM
-clock pins the falling edge spreads over 0.423 ns at ss. The
-requirements cap the insertion delay at 6.0 ns and the skew at 0.7 ns.
+The figures are those of the layout that is handed over (``make
+flat-timing``). Behind the partitions' clock gates the falling edge arrives
+earlier than the rising one, which no register uses. The requirements cap the
+insertion delay at 6.0 ns and the skew at 0.7 ns.
 The front-end latches and the serializer hang on the same root as the core,
 and the port budgets count from the mean clock arrival at the core's
-registers, not from the ``clk`` pin. The hand-off constraints name the
+registers, not from the clock pin. The hand-off constraints name the
 register whose arrival lies nearest that mean as the reference pin of every
-port delay. In release 1.0 its clock arrives 4.81 ns after the ``clk`` pin at
-ss and 1.76 ns at ff (midway between the early and late arrivals with the 5%
-derates). The hand-off constraints of the 82.5 MHz layout name that layout's
-reference register, whose arrival these notes do not give yet.
+port delay, and ``make handoff`` prints it with its arrival, midway between
+the early and late arrivals with the 5% derates.
+
+.. list-table:: Reference registers of the hand-off constraints, release 1.6
+   :header-rows: 1
+   :widths: 20 44 18 18
+
+   * - Clock
+     - Register clock pin
+     - ss
+     - ff
+   * - ``clk``
+     - ``u_readout.sweep_address[3]$_DFFE_PP0P_/CLK``
+     - 5.307 ns
+     - 1.939 ns
+   * - ``ring_clk``
+     - ``u_ring_node.shift_register[47]$_DFFE_PP0P_/CLK``
+     - 3.803 ns
+     - 1.380 ns
+
 Balance the branch of the front-end latches and of the serializer to these
 arrivals, because any offset between them and the core adds to or takes from
 the port budgets.

@@ -825,38 +825,47 @@ ss, within 0.7 ns of skew. The top's tree builder works to a skew bound of
 0.35 ns, which leaves room in the 0.7 ns for the partitions' own spread and
 for routing. The layout runs give these figures.
 
-.. list-table:: Clock insertion delay, from the layout run of commit 5d29a74 (release 1.0)
+.. list-table:: Clock insertion delay, release 1.6
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - Measured
      - ss
      - ff
-     - Target
+     - Run
    * - partition ``clk`` flops, after the tree
-     - 1.90 to 2.15 ns
-     -
+     - 2.100 to 2.500 ns
+     - 0.833 to 1.008 ns
      - ``make clock_tree-strip_group``
    * - partition ``clk`` flops, routed and extracted, 5% derates
-     - 1.91 to 2.18 ns
-     -
+     - 2.115 to 2.553 ns
+     - 0.785 to 0.949 ns
      - ``make report-strip_group``
-   * - every ``clk`` flop and SRAM clock pin of both levels, routed and
-       extracted, without derates
-     - rising edge 4.633 to 4.949 ns (spread 0.316 ns), falling edge
-       4.533 to 4.843 ns (0.310 ns)
-     - rising edge 1.721 to 1.869 ns (0.148 ns), falling edge 1.694 to
-       1.853 ns (0.159 ns)
+   * - every ``clk`` flop and SRAM clock pin of both levels, rising edge,
+       routed and extracted, without derates
+     - 4.978 to 5.611 ns (spread 0.633 ns)
+     - 1.848 to 2.034 ns (0.186 ns)
      - ``make flat-timing``
-   * - the register nearest the mean, midway between early and late
-     - 4.81 ns
-     - 1.76 ns
+   * - the SRAM clock pins, falling edge, after the falling edge of ``clk``
+     - 4.907 to 5.160 ns (0.253 ns)
+     - 1.828 to 1.931 ns (0.103 ns)
+     - ``make flat-timing``
+   * - every ``ring_clk`` flop of both levels, rising edge
+     - 3.698 to 3.846 ns (0.148 ns)
+     - 1.343 to 1.434 ns (0.091 ns)
+     - ``make flat-timing``
+   * - the ``clk`` reference register of the hand-off constraints
+       (``u_readout.sweep_address[3]``), midway between early and late
+     - 5.307 ns
+     - 1.939 ns
      - ``make handoff``
 
-The routed window lies within both caps. Flat timing (``make flat-timing``)
-reads the same window from both levels' netlists and parasitics. On the
-82.5 MHz layout the ``clk`` flops and SRAM clock pins see at most 5.493 ns at
-ss, with a spread of 0.370 ns (``make flat-timing-82mhz``).
+The routed window lies within both caps at both grades; the layout is built
+at 82.5 MHz and the tree does not depend on the period. The latest ``clk``
+arrival is a leaf of ``u_bank_a0``'s request address registers, whose
+parent net also drives three of the ECO's leaf buffers. The integration
+notes, section 'Clock', give the arrivals for lining up the front-end
+latches.
 
 Power
 -----
