@@ -231,9 +231,9 @@ had it, and the ring reset ``ring_rst_n`` with the ring in the south channel;
 moving ``rst_n`` into the channel would keep the west edge's order, but not
 its place in its band. The synchronised core reset reaches the partitions'
 ``rst_n`` pins through a ``buf_8`` of their own beside the top's synchroniser
-(``partition_reset``), made after global placement and kept from repair, so
-that the buffering of the net to the top's 2,300 flops does not lie on their
-path. The pin stage derives
+(``partition_reset_buffer``, driving the net ``partition_reset``), made after
+global placement and kept from repair, so that the buffering of the net to
+the top's 2,300 flops does not lie on their path. The pin stage derives
 release 1.0's bands from its partition height with the same stack rules and
 stops if the result differs from release 1.0's table or from this floorplan.
 

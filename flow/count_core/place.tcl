@@ -47,7 +47,7 @@ foreach iterm [$reset_driver getITerms] {
     set reset_source [$iterm getNet]
   }
 }
-set branch [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] partition_reset]
+set branch [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] partition_reset_buffer]
 set branch_net [odb::dbNet_create $block partition_reset]
 [$branch findITerm A] connect $reset_source
 [$branch findITerm X] connect $branch_net
@@ -89,7 +89,7 @@ while {[llength $left_nets] > 0} {
   incr removed
 }
 global_connect
-set_dont_touch [get_cells partition_reset]
+set_dont_touch [get_cells partition_reset_buffer]
 puts "Buffered the partitions' core reset at $reset_driver_name, $removed cells without loads taken out"
 
 # Repair slew, load and setup timing
