@@ -2708,7 +2708,10 @@ module count_core_tb;
       $display("[edge %0d] scan_en high for 4 ring updates, each followed by 10 shifts of alternating ring_sdi",
                current_edge);
 
-      // Reset both domains, then configure and count again
+      // Reset both domains a quarter period after the falling edge, then configure and count again
+      // The monitor samples at the falling edge, so a reset asserted in that time step races
+      // the netlist's reset tree.
+      #(clk_half / 2.0);
       rst_n = 1'b0;
       ring_rst_n = 1'b0;
       hit_schedule.delete();
