@@ -348,6 +348,72 @@ did not reach that figure. The record of each run gives the cause and fix.
      - 0
      - 0
      - layouts byte for byte those of runs 30 and 34
+   * - 36
+     - strip_group, 567bb5b
+     - clock tree with ``clkinv_8`` and ``clkinv_16``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - CTS-0900, the clk tree does not reach its root
+   * - 37
+     - strip_group, 7da023d
+     - routed with ``clkinv_4`` in the tree, sign-off PASS at both grades
+     - +0.560 (75 MHz), +0.124
+     - 0
+     - +0.106
+     - 0
+     - 0
+     - 257,062 um2 of cells, 49.75% after repair, 262 rows
+   * - 38
+     - count_core ECO, 567bb5b
+     - ECO placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - the chains had room for 113 new flops, the ECO has 114
+   * - 39
+     - count_core ECO, 567bb5b
+     - ECO routed, sign-off slack and electrical, budgets
+     - +0.475 (82.5 MHz)
+     - 0
+     - +0.086
+     - \-
+     - 0
+     - slew 0.512 ns at ``u_bank_a3``'s ``addr1[5]``; ``rst_n`` budget
+       -0.217 / -0.617 ns at ``u_sg0``
+   * - 40
+     - count_core ECO, work tree before f804db9
+     - reset branch made before global placement, ECO route
+     - -0.913 (82.5 MHz, ECO session)
+     - \-
+     - +0.078
+     - \-
+     - 700
+     - stopped, not converging
+   * - 41
+     - count_core ECO, work tree before f804db9
+     - ECO isolating clock drivers, flat timing
+     - +0.362 (82.5 MHz, flat)
+     - 0
+     - +0.056
+     - \-
+     - 0
+     - flat insertion 6.006 ns, spread 1.029 ns over the caps
+   * - 42
+     - count_core ECO, 63a3451
+     - release 1.1 top with the reset branch and the ECO, sign-off PASS at
+       both grades
+     - +1.670 (75 MHz), +0.458
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 814 cells added (808 by sign-off), 7 removed, 3 resized, 0 moved;
+       135.02 / 144.65 mW
 
 Runs 30 to 35 are release 1.5's (run records 24 and 25); the slacks of runs 31 and
 32 are the ECO stage's own, those of runs 30 and 34 sign-off's.
@@ -368,7 +434,7 @@ counts what the router left after its passes.
 
 Pictures: count_core_final.png (``make image-count_core TOP_IMAGE_WIDTH=800``, for the
 README) and strip_group_final.png (``make image-strip_group``), both of
-release 1.5's final databases (runs 30 and 34; see below).
+release 1.6's final databases (runs 37 and 42; see below).
 
 Records:
 
@@ -397,10 +463,12 @@ Records:
 - 23_release_1_4.rst: the release run of release 1.4 from a clean clone
 - 24_spare_cells.rst: release 1.5, the spare groups of both levels, the south strip, the ECO bench's new cases, the work runs of the top and the ECO, and the before-and-after tables
 - 25_release_1_5.rst: the release run of release 1.5 from a clean clone
+- 26_status_crossing.rst: release 1.6, the held status word under the core reset, the ring node's assertion in shift, ring_clk in flat timing, the partition's tree, the top's reset branch and the ECO, with the before-and-after table
+- 27_release_1_6.rst: the record runs and the release run of release 1.6 from a clean clone
 
 Picture count_core_eco.png (``make image-count_core_eco``) marks the cells
-that the ECO of run 34 added. strip_group_gates.png (``make image-strip_group``)
-marks the clock gates of run 30 in red, their leaf and cluster buffers in
+that the ECO of run 42 added. strip_group_gates.png (``make image-strip_group``)
+marks the clock gates of run 37 in red, their leaf and cluster buffers in
 green and the flops on their outputs in blue, strip_group_spares.png marks
-run 30's spare groups in red, and strip_group_final.png is run 30's final
-database. count_core_final.png is the release 1.1 top of run 34's start.
+run 37's spare groups in red, and strip_group_final.png is run 37's final
+database. count_core_final.png is the release 1.1 top of run 42's start.
