@@ -49,6 +49,15 @@ the block the partition grows 5.44 um south into the strip below it (760.38 x
 723.52 um), which changes ``strip_group.lef`` only. The spare lists are new
 hand-off views (see Spare cells).
 
+Release 1.6 keeps the outline, every pin and the port budgets of release
+1.5, and both LEFs equal release 1.5's. It changes two things that a host or
+a tester sees. A core reset keeps the status that the ring reads: while
+``rst_n`` is low and at the first three ``ring_clk`` edges after it, an
+update reads the counts from before the reset, and from the seventh edge the
+cleared counts (the interface description, section 'Status reads'). Each
+partition's ``clk`` scan chain and the top's chain 5 hold one flop more (see
+Scan chains).
+
 Speed grades
 ------------
 
