@@ -56,7 +56,7 @@ a tester sees. A core reset keeps the status that the ring reads: while
 update reads the counts from before the reset, and from the seventh edge the
 cleared counts (the interface description, section 'Status reads'). Each
 partition's ``clk`` scan chain and the top's chain 5 hold one flop more (see
-Scan chains).
+Scan).
 
 Speed grades
 ------------
