@@ -52,6 +52,14 @@ by sign-off's count, 7 removed, 3 resized and none moved; ``frozen``,
 Release run
 -----------
 
-The release run, ``make signoff SIGNOFF_FLAGS="--release -j 14"`` from a
-clean clone of the commit that holds these records, had not been made when
-this record was written.
+``make signoff SIGNOFF_FLAGS="--release -j 14"`` runs in a fresh clone of
+commit d3d04ee, which holds these records, with an empty build folder. Its
+final DEFs and LEFs are byte for byte the work tree's. When this was
+written, three of its four sign-off steps had ended::
+
+    SIGNOFF PASS strip_group: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS count_core_eco: 32 passed; not applicable: rebuilt, faults
+    SIGNOFF PASS strip_group_82mhz: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+The ECO's top under the 82.5 MHz grade and the own checks were still
+running.
