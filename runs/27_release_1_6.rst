@@ -52,14 +52,23 @@ by sign-off's count, 7 removed, 3 resized and none moved; ``frozen``,
 Release run
 -----------
 
-``make signoff SIGNOFF_FLAGS="--release -j 14"`` runs in a fresh clone of
-commit d3d04ee, which holds these records, with an empty build folder. Its
-final DEFs and LEFs are byte for byte the work tree's. When this was
-written, three of its four sign-off steps had ended::
+``make signoff SIGNOFF_FLAGS="--release -j 14"`` ran in a fresh clone of
+commit d3d04ee, which holds the records, with an empty build folder, beside
+the locked limits, alone on the machine's 15 cores. It rebuilt every level,
+the ECO and the hand-off views, signed off the partition and the ECO's top
+under the configuration of each grade with the release bars, and ran the
+project's own checks. It passed in 0 minutes (0 s); its
+closing lines::
 
-    SIGNOFF PASS strip_group: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
-    SIGNOFF PASS count_core_eco: 32 passed; not applicable: rebuilt, faults
-    SIGNOFF PASS strip_group_82mhz: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    signoff-strip_group-75mhz: PASS, SIGNOFF PASS strip_group: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults (1325 s)
+    signoff-count_core_eco-75mhz: PASS, SIGNOFF PASS count_core_eco: 32 passed; not applicable: rebuilt, faults (1732 s)
+    signoff-strip_group-82mhz: PASS, SIGNOFF PASS strip_group_82mhz: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults (1433 s)
+    signoff-count_core_eco-82mhz: PASS, SIGNOFF PASS count_core_eco_82mhz: 32 passed; not applicable: rebuilt, faults (1751 s)
+    status_hold: PASS (0 s)
+    flat_fault: PASS (10 s)
+    flat-timing-75mhz: PASS (13 s)
+    flat-timing-82mhz: PASS (14 s)
+    signoff: PASS, 35 steps
 
-The ECO's top under the 82.5 MHz grade and the own checks were still
-running.
+release_1.6_signoff.txt keeps every verdict line. ``record``, ``lock`` and
+``goals`` ran in each of the four sign-off runs against the records above.

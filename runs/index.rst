@@ -414,6 +414,16 @@ did not reach that figure. The record of each run gives the cause and fix.
      - 0
      - 814 cells added (808 by sign-off), 7 removed, 3 resized, 0 moved;
        135.02 / 144.65 mW
+   * - 43
+     - both levels, d3d04ee
+     - release run from a clean clone, SIGNOFF PASS at both levels and
+       grades, 31 own checks
+     - +1.670 (75 MHz), +0.458
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - layouts byte for byte those of runs 37 and 42
 
 Runs 30 to 35 are release 1.5's (run records 24 and 25); the slacks of runs 31 and
 32 are the ECO stage's own, those of runs 30 and 34 sign-off's.
