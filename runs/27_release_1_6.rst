@@ -10,7 +10,7 @@ compare figures with the record; write it in a run of your own"), so the
 figures of runs/signoff.csv come from record runs of their own, in a clean
 clone with an empty build folder. The first ``make signoff
 SIGNOFF_FLAGS="--release --record -j 14"`` there, on commit 6b6dcff, built
-every level and passed all 31 own checks, and its four sign-off steps
+every level and passed all 27 own checks, and its four sign-off steps
 stopped on that refusal. Its final DEFs of the partition, the release 1.1
 top and the ECO's top, and both LEFs, were byte for byte those of the work
 tree's layouts of commit 63a3451.
@@ -57,7 +57,7 @@ commit d3d04ee, which holds the records, with an empty build folder, beside
 the locked limits, alone on the machine's 15 cores. It rebuilt every level,
 the ECO and the hand-off views, signed off the partition and the ECO's top
 under the configuration of each grade with the release bars, and ran the
-project's own checks. It passed in 0 minutes (0 s); its
+project's own checks. It passed in 121 minutes (7,258 s); its
 closing lines::
 
     signoff-strip_group-75mhz: PASS, SIGNOFF PASS strip_group: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults (1325 s)

@@ -417,7 +417,7 @@ did not reach that figure. The record of each run gives the cause and fix.
    * - 43
      - both levels, d3d04ee
      - release run from a clean clone, SIGNOFF PASS at both levels and
-       grades, 31 own checks
+       grades, 27 own checks
      - +1.670 (75 MHz), +0.458
      - 0
      - +0.102
