@@ -88,7 +88,10 @@ requirement was eased. Every test named passes at commit 75d3fe6.
      - A trigger or ring pulse before a reset synchroniser releases is lost
        silently.
      - Ignored edges after each reset are specified.
-     - bench runs test=reset_core and test=reset_both: access in and after the ignored edges
+     - bench runs test=reset_core and test=reset_both: access in and after the ignored edges;
+       test=reset_core also samples ``view_trig`` high before ``rst_n`` falls and holds it
+       through the reset, and ``make eco_fault`` fails it on a first trigger sample without
+       its reset
    * - DR-11
      - low
      - The top's 0.2 ns on ``disc_hit`` is less than one buffer at ss.

@@ -399,7 +399,9 @@ View swap
 
 ``view_trig`` is registered at every edge into q1, and q1 into q2, both reset
 to 0. A trigger is q1 = 1 with q2 = 0, so a level already high at the first
-sample after reset also counts. Let the trigger be sampled at edge t.
+sample after reset also counts. A level sampled before ``rst_n`` falls is
+cleared with q1 and counts after the release only if it is still high at that
+first sample. Let the trigger be sampled at edge t.
 
 When the other set's readout has finished and the clear is not running, the
 view tag flips at t+1. VOQ writes up to edge t+1 carry the old tag and from
@@ -1171,8 +1173,9 @@ on the RTL of release 1.1.
        limit, two words 32,769 cycles past saturation (65,538 increments
        lost) reading 65,535, then a view without loss reading 0
    * - ``reset_core``
-     - core reset in traffic, inputs after its release, core resets across a
-       transfer
+     - core reset in traffic, inputs after its release, a ``view_trig`` level
+       sampled before ``rst_n`` falls and held through the reset, core resets
+       across a transfer
    * - ``reset_both``
      - both resets from a random start, each reset in activity, both across a
        transfer, status reads near counter changes and resets, and ``rst_n``
@@ -1234,6 +1237,17 @@ faulty copies. The twelve runs take about 122 s together in sign-off's bench
 check (101 s before), over the 40 s that sign-off's help asks of a bench: the
 twelfth run takes about 63 s and the ``saturation`` run 17 s, because each
 saturating word needs 65,535 increments.
+
+``reset_core`` samples ``view_trig`` high at the edge before ``rst_n`` falls,
+holds it high through the reset and lets it fall so that it is low from
+``clk`` edge 1 or edge 3 after the release, where no readout may follow, or
+from edge 4, where the level sampled at edge 3 is one trigger. A first
+trigger sample that keeps its value under the reset turns that level into a
+rising edge after the release, and the core then reads out a view that no
+trigger asked for, which the bench reports as ``rd_valid`` with no readout
+due. Every run of release 1.6's bench on the ECO's copy passes that fault.
+``make eco_fault`` runs ``reset_core`` on a copy of the ECO's RTL with it,
+which must fail with that report.
 
 With these runs the mutant check (``signoff run signoff/NAME.toml --only
 lock,design,bench,mutants``) catches 30 of 30 mutants and 20 of 20 in control

@@ -627,7 +627,7 @@ diff -ruN a/tb/count_core_tb.sv b/tb/count_core_tb.sv
        end
        ring_read_status("after the saturation view");
      endtask
-@@ -2735,6 +2759,381 @@
+@@ -2776,6 +2800,381 @@
        ring_read_status("after the scan shift");
      endtask
  
@@ -1009,7 +1009,7 @@ diff -ruN a/tb/count_core_tb.sv b/tb/count_core_tb.sv
      task run_test();
        case (test_name)
          "workload": test_workload();
-@@ -2748,6 +3147,7 @@
+@@ -2789,6 +3188,7 @@
          "reset_both": test_reset_both();
          "channels": test_channels();
          "shift_mode": test_shift_mode();

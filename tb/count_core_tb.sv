@@ -1807,6 +1807,20 @@ module count_core_tb;
     endtask
 
     // Core reset cases
+    // Wait out the clear after a core reset and count the readouts that
+    // followed it, one if a trigger is expected
+    task readouts_after_reset(int readout_number, bit expect_readout, string stimulus);
+      wait_clear();
+      if (expect_readout)
+        wait_readout(readout_number);
+      else
+        wait_edges(40);
+      check("reset cases", (readout_sequence - readout_number) == int'(expect_readout),
+            $sformatf("%s: %0d readouts, expected %0d", stimulus, readout_sequence - readout_number, expect_readout));
+      $display("[edge %0d] %s: %0d readouts", current_edge, stimulus, readout_sequence - readout_number);
+      clear_readout_slack = 0;
+    endtask
+
     task trigger_at_release(int offset, bit level, bit expect_readout);
       int readout_number;
       int k1;
@@ -1826,17 +1840,41 @@ module count_core_tb;
       rst_n = 1'b1;
       wait_until_edge(k1 + 8);
       trigger_level = 0;
-      wait_clear();
-      if (expect_readout)
-        wait_readout(readout_number);
-      else
-        wait_edges(40);
-      check("reset cases", (readout_sequence - readout_number) == int'(expect_readout),
-            $sformatf("view_trig %s at edge %0d after rst_n rises: %0d readouts, expected %0d",
-                      choose(level, "held high", "pulsed"), offset, readout_sequence - readout_number, expect_readout));
-      $display("[edge %0d] view_trig %s at edge %0d after the release of rst_n: %0d readouts", current_edge,
-               choose(level, "held high", "pulsed"), offset, readout_sequence - readout_number);
-      clear_readout_slack = 0;
+      readouts_after_reset(readout_number, expect_readout,
+                           $sformatf("view_trig %s at edge %0d after the release of rst_n",
+                                     choose(level, "held high", "pulsed"), offset));
+    endtask
+
+    // view_trig sampled high at the edge before rst_n falls, held high through
+    // the reset and low from edge low_edge after its release. The reset clears
+    // both trigger samples, so the level counts only if it is still high at
+    // edge 3, where the core first acts.
+    task trigger_across_reset(int low_edge, bit expect_readout);
+      int readout_number;
+      int k1;
+      wait_idle();
+      readout_number = readout_sequence;
+      trigger_level = 1;
+      wait_edges(2);
+      rst_n = 1'b0;
+      hit_schedule.delete();
+      trigger_schedule.delete();
+      wait_edges(16);
+      k1 = current_edge + 2;
+      if (low_edge <= 1) begin
+        wait_until_edge(k1 - 1);
+        trigger_level = 0;
+      end
+      clear_readout_slack = expect_readout;
+      wait_until_edge(k1);
+      rst_n = 1'b1;
+      if (low_edge > 1) begin
+        wait_until_edge(k1 + low_edge - 2);
+        trigger_level = 0;
+      end
+      readouts_after_reset(readout_number, expect_readout,
+                           $sformatf("view_trig high before rst_n falls and low from edge %0d after its release",
+                                     low_edge));
     endtask
 
     task ring_update_at_release(int ring_edge_number);
@@ -1943,6 +1981,9 @@ module count_core_tb;
       trigger_at_release(2, 0, 0);
       trigger_at_release(3, 0, 1);
       trigger_at_release(3, 1, 1);
+      trigger_across_reset(1, 0);
+      trigger_across_reset(3, 0);
+      trigger_across_reset(4, 1);
       ring_update_at_release(2);
       ring_update_at_release(3);
 
