@@ -101,7 +101,8 @@ help:
 	@echo "make spare_check-LEVEL   the spare groups of a final database (strip_group, count_core, count_core_eco)"
 	@echo "make spare_check_fault   the spare check on two faulty partition copies, which must fail"
 	@echo "make spare_lists         copy the hand-off spare lists into doc/"
-	@echo "make eco_fault           the ECO bench's field cases on two faulty copies of the ECO's RTL, which must fail"
+	@echo "make eco_fault           bench runs on three faulty copies of the ECO's RTL (two saturated-increment"
+	@echo "                         faults, the first view_trig sample without the core reset), which must fail"
 	@echo "make flat_fault          flat timing with one ring_clk register 1 ns late, which must fail"
 	@echo "make status_hold         the held status words under the core reset, on the RTL, the ECO's copy and a faulty copy"
 

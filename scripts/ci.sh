@@ -132,7 +132,9 @@ flow_steps=(
   # bench failing on release 1.5's hold enable
   "status_hold make status_hold"
 
-  # The ECO bench's field cases failing on faulty copies of the ECO's RTL
+  # Bench runs failing on faulty copies of the ECO's RTL: the saturated-increment
+  # field cases, and the core reset case of a view_trig level sampled before
+  # rst_n falls
   "eco_fault make eco_fault"
 
   # Judge constraints and taps early on every level under both grades

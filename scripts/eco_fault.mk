@@ -1,12 +1,22 @@
-# Faulty copies of the saturated-increment ECO
+# Faulty copies of the ECO's RTL
+#
+# Each fault is a patch on the ECO's patched copy of the sources. Two break the
+# saturated-increment ECO, and one takes the core reset off the first
+# view_trig sample in cc_view_control, which shows at the ports of count_core
+# only when a level sampled before rst_n falls is gone by the third clk edge
+# after its release (a readout that no trigger asked for).
 
 ECO_FAULT := $(CHECKS)/eco_fault
-ECO_FAULTS := wrapping_field lost_bank_flag
+ECO_FAULTS := wrapping_field lost_bank_flag trigger_sample_reset
 
-# Bench run that must fail on each faulty copy, and the check that must report it
+# Bench run that must fail on each faulty copy, and the start of the failure
+# line that must report it (a grep pattern)
 ECO_FAULT_RUN_wrapping_field := saturation
 ECO_FAULT_RUN_lost_bank_flag := ring_length+four_lanes+drain+forwarding+views+field_resets
-ECO_FAULT_CHECK := saturated field
+ECO_FAULT_RUN_trigger_sample_reset := reset_core
+ECO_FAULT_CHECK_wrapping_field := saturated field:
+ECO_FAULT_CHECK_lost_bank_flag := saturated field:
+ECO_FAULT_CHECK_trigger_sample_reset := bench: rd_valid at edge [0-9]* with no readout due
 
 .PHONY: eco_fault
 eco_fault:
@@ -35,10 +45,11 @@ eco_fault_simulate = plusargs=$$(grep -e "+test=$(2) " $(1)/tb/runs.txt); \
     echo "eco_fault: $(1): simulator exit $$simulator after $$((SECONDS - start)) s, last line: $$last"
 
 # One fault: its run must pass on the unfaulted copy and fail on the faulty one, with
-# the field check among the failures
+# the fault's failure line among the failures
 # A pattern rule, because make skips implicit rules for phony targets.
 eco_fault_steps-%: $(ECO_BUILD)/src.done tests/cases/eco_fault_%.patch
 	@test -n "$(ECO_FAULT_RUN_$*)" || { echo "eco_fault: $*: no bench run named for this fault"; exit 1; }
+	@test -n "$(ECO_FAULT_CHECK_$*)" || { echo "eco_fault: $*: no failure line named for this fault"; exit 1; }
 	@echo "eco_fault: $*: copies of $(ECO_SOURCE) in $(ECO_FAULT)/$*, run +test=$(ECO_FAULT_RUN_$*)"
 	@rm -rf $(ECO_FAULT)/$*
 	@$(call eco_fault_copy,$(ECO_FAULT)/$*/unfaulted,)
@@ -52,9 +63,9 @@ eco_fault_steps-%: $(ECO_BUILD)/src.done tests/cases/eco_fault_%.patch
 
 	@echo "eco_fault: $*: simulating the copy with tests/cases/eco_fault_$*.patch"
 	@$(call eco_fault_simulate,$(ECO_FAULT)/$*/faulty,$(ECO_FAULT_RUN_$*)); \
-	  grep -e '^\[.*\] FAIL $(ECO_FAULT_CHECK)' $(ECO_FAULT)/$*/faulty/run.log | head -n 2; \
+	  grep -e '^\[.*\] FAIL $(ECO_FAULT_CHECK_$*)' $(ECO_FAULT)/$*/faulty/run.log | head -n 2; \
 	  if [ "$$verdict" != FAIL ]; then \
 	    echo "eco_fault: $*: the bench did not fail on the faulty copy ($$verdict), see $(ECO_FAULT)/$*/faulty/run.log"; exit 1; fi; \
-	  if ! grep -q -e '^\[.*\] FAIL $(ECO_FAULT_CHECK):' $(ECO_FAULT)/$*/faulty/run.log; then \
-	    echo "eco_fault: $*: the bench failed on the faulty copy, but not in the check '$(ECO_FAULT_CHECK)'"; exit 1; fi; \
+	  if ! grep -q -e '^\[.*\] FAIL $(ECO_FAULT_CHECK_$*)' $(ECO_FAULT)/$*/faulty/run.log; then \
+	    echo "eco_fault: $*: the bench failed on the faulty copy, but with no line 'FAIL $(ECO_FAULT_CHECK_$*)'"; exit 1; fi; \
 	  echo "eco_fault: $*: the bench fails on the faulty copy, as it must"
