@@ -58,6 +58,9 @@ cleared counts (the interface description, section 'Status reads'). Each
 partition's ``clk`` scan chain and the top's chain 5 hold one flop more (see
 Scan).
 
+Release 1.7 changes only the bench and its checks. The RTL, the constraints
+and the flow are release 1.6's, and so are the ports and their behaviour.
+
 Speed grades
 ------------
 

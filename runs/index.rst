@@ -475,6 +475,7 @@ Records:
 - 25_release_1_5.rst: the release run of release 1.5 from a clean clone
 - 26_status_crossing.rst: release 1.6, the held status word under the core reset, the ring node's assertion in shift, ring_clk in flat timing, the partition's tree, the top's reset branch and the ECO, with the before-and-after table
 - 27_release_1_6.rst: the record runs and the release run of release 1.6 from a clean clone
+- 28_trigger_sample_reset.rst: release 1.7, the core reset case of a ``view_trig`` level sampled before ``rst_n`` falls, release 1.6's bench on the fault it catches, and ``make eco_fault``'s third fault
 
 Picture count_core_eco.png (``make image-count_core_eco``) marks the cells
 that the ECO of run 42 added. strip_group_gates.png (``make image-strip_group``)
