@@ -424,6 +424,16 @@ did not reach that figure. The record of each run gives the cause and fix.
      - 0
      - 0
      - layouts byte for byte those of runs 37 and 42
+   * - 44
+     - both levels, 3a0d3b1
+     - release run of release 1.7 from a clean clone, SIGNOFF PASS at both
+       levels and grades, 27 own checks
+     - +1.670 (75 MHz), +0.458
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - DEFs and LEFs byte for byte those of the work tree's rebuild (record 28)
 
 Runs 30 to 35 are release 1.5's (run records 24 and 25); the slacks of runs 31 and
 32 are the ECO stage's own, those of runs 30 and 34 sign-off's.
@@ -476,6 +486,7 @@ Records:
 - 26_status_crossing.rst: release 1.6, the held status word under the core reset, the ring node's assertion in shift, ring_clk in flat timing, the partition's tree, the top's reset branch and the ECO, with the before-and-after table
 - 27_release_1_6.rst: the record runs and the release run of release 1.6 from a clean clone
 - 28_trigger_sample_reset.rst: release 1.7, the core reset case of a ``view_trig`` level sampled before ``rst_n`` falls, release 1.6's bench on the fault it catches, and ``make eco_fault``'s third fault
+- 29_release_1_7.rst: CI and the release run of release 1.7 from clean clones
 
 Picture count_core_eco.png (``make image-count_core_eco``) marks the cells
 that the ECO of run 42 added. strip_group_gates.png (``make image-strip_group``)
